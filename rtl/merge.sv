@@ -1,0 +1,301 @@
+// Merge buffer of one accumulator bank and its term of the stall.
+module merge #(
+  parameter int LANES     = 4,
+  parameter int ENTRIES   = 16,
+  parameter int BANK      = 0,
+  parameter int SLOT_BITS = 14
+) (
+  input  logic                                 clk,
+  input  logic                                 core_reset,
+  input  logic                                 scan_en,
+
+  input  logic [LANES-1:0][7:0]                request_word,
+  input  logic [LANES-1:0][3:0]                next_bank,
+
+  input  logic [LANES-1:0][3:0]                slot_bank,
+  input  logic [LANES-1:0][7:0]                slot_word,
+  input  logic [LANES-1:0][3:0][SLOT_BITS-1:0] slot_sum,
+
+  input  logic [3:0]                           full_in,
+  output logic                                 full,
+
+  input  logic                                 select,
+  input  logic                                 write_next,
+  output logic                                 waiting,
+  output logic [7:0]                           serve_word,
+  output logic [3:0][24:0]                     head_sum,
+  output logic                                 empty
+);
+
+  localparam int SUM_BITS  = 25;
+  localparam int FREE_BITS = $clog2(ENTRIES + 1);
+
+  // Entries form a ring: head is the oldest (the next written), serve the next selected, tail the next
+  // allocated. Entries from head up to serve are in flight.
+  logic [ENTRIES-1:0]                    entry_valid;
+  logic [ENTRIES-1:0]                    open;
+  logic [ENTRIES-1:0][7:0]               entry_word;
+  logic [ENTRIES-1:0][3:0][SUM_BITS-1:0] entry_sum;
+  logic [ENTRIES-1:0]                    head;
+  logic [ENTRIES-1:0]                    serve;
+  logic [ENTRIES-1:0]                    tail;
+  logic [FREE_BITS-1:0]                  free_count;
+  logic [LANES:1]                        free_below;   // free_count < k, registered
+
+  // MATCH
+  // match[i][e] says that slot i asks this bank for the word of entry e. It is formed a cycle ahead
+  // from the lane request words, which become the slot words at the same edge, so the stall decision
+  // starts from registers. Words change only when taken, so match holds through a stall like the slots.
+  logic [LANES-1:0][ENTRIES-1:0] match;
+  logic [LANES-1:0][ENTRIES-1:0] hit;
+  logic [LANES-1:0]              fresh;
+  logic [ENTRIES-1:0]            hit_any;
+
+  always_comb begin
+    hit_any = '0;
+    for (int i = 0; i < LANES; i++) begin
+      hit[i]   = match[i] & open;
+      fresh[i] = slot_bank[i][BANK] && !(|hit[i]);
+      hit_any  = hit_any | hit[i];
+    end
+  end
+
+  // RANK OF NEW WORDS
+  logic [LANES-1:0][LANES-1:0] rank;
+  logic [LANES:0]              fresh_at_least;
+
+  always_comb begin
+    logic [LANES:0] count;
+
+    count = '0;
+    count[0] = 1'b1;
+    for (int i = 0; i < LANES; i++) begin
+      rank[i] = count[LANES-1:0];
+      if (fresh[i]) begin
+        count = {count[LANES-1:0], 1'b0};
+      end
+    end
+    fresh_at_least = '0;
+    for (int k = 0; k <= LANES; k++) begin
+      for (int m = k; m <= LANES; m++) begin
+        fresh_at_least[k] = fresh_at_least[k] || count[m];
+      end
+    end
+  end
+
+  // STALL TERM
+  always_comb begin
+    full = 1'b0;
+    for (int k = 1; k <= LANES; k++) begin
+      full = full || (fresh_at_least[k] && free_below[k]);
+    end
+  end
+
+  logic take;
+
+  assign take = !(|full_in);
+
+  // ALLOCATION
+  // The k-th new word of the cycle goes to the entry k places past the tail. Its word and sums are
+  // gathered once for the bank, so the rank logic reaches each entry through a final select and
+  // never through an entry adder.
+  logic [LANES:0][ENTRIES-1:0]          tail_ahead;
+  logic [LANES-1:0][7:0]                new_word;
+  logic [LANES-1:0][3:0][SLOT_BITS-1:0] new_sum;
+  logic [ENTRIES-1:0]                   allocate;
+
+  always_comb begin
+    for (int k = 0; k <= LANES; k++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        tail_ahead[k][e] = tail[(e + ENTRIES - (k % ENTRIES)) % ENTRIES];
+      end
+    end
+
+    // words and sums by rank
+    for (int k = 0; k < LANES; k++) begin
+      new_word[k] = '0;
+      new_sum[k]  = '0;
+      for (int i = 0; i < LANES; i++) begin
+        if (fresh[i] && rank[i][k]) begin
+          new_word[k] = new_word[k] | slot_word[i];
+          new_sum[k]  = new_sum[k] | slot_sum[i];
+        end
+      end
+    end
+
+    // entries taken this cycle
+    allocate = '0;
+    for (int k = 0; k < LANES; k++) begin
+      if (fresh_at_least[k + 1]) begin
+        allocate = allocate | tail_ahead[k];
+      end
+    end
+  end
+
+  // NEXT MATCH
+  logic [LANES-1:0][LANES-1:0]   new_equal;
+  logic [LANES-1:0][ENTRIES-1:0] match_next;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      for (int k = 0; k < LANES; k++) begin
+        new_equal[i][k] = 1'b0;
+        for (int j = 0; j < LANES; j++) begin
+          if (fresh[j] && rank[j][k] && (request_word[i] == slot_word[j])) begin
+            new_equal[i][k] = 1'b1;
+          end
+        end
+      end
+      for (int e = 0; e < ENTRIES; e++) begin
+        match_next[i][e] = request_word[i] == entry_word[e];
+        if (allocate[e]) begin
+          match_next[i][e] = 1'b0;
+          for (int k = 0; k < LANES; k++) begin
+            if (tail_ahead[k][e] && new_equal[i][k]) begin
+              match_next[i][e] = 1'b1;
+            end
+          end
+        end
+        match_next[i][e] = match_next[i][e] && next_bank[i][BANK];
+      end
+    end
+  end
+
+  gated_register #(.WIDTH(LANES * ENTRIES)) u_match (
+    .clk        (clk),
+    .core_reset (core_reset),
+    .scan_en    (scan_en),
+    .enable     (take),
+    .d          (match_next),
+    .q          (match)
+  );
+
+  // ENTRY UPDATE
+  for (genvar e = 0; e < ENTRIES; e++) begin : gen_entry
+    logic [3:0][SLOT_BITS-1:0] merge_sum;
+    logic [3:0][SLOT_BITS-1:0] start_sum;
+    logic [7:0]                start_word;
+    logic [7:0]                word_next;
+    logic [3:0][SUM_BITS-1:0]  sum_next;
+
+    // merged and starting sums
+    always_comb begin
+      merge_sum  = '0;
+      start_sum  = '0;
+      start_word = '0;
+      for (int i = 0; i < LANES; i++) begin
+        if (hit[i][e]) begin
+          merge_sum = merge_sum | slot_sum[i];
+        end
+      end
+      for (int k = 0; k < LANES; k++) begin
+        if (tail_ahead[k][e]) begin
+          start_sum  = start_sum | new_sum[k];
+          start_word = start_word | new_word[k];
+        end
+      end
+    end
+
+    assign word_next = allocate[e] ? start_word : entry_word[e];
+
+    for (genvar b = 0; b < 4; b++) begin : gen_bin
+      assign sum_next[b] = allocate[e] ? SUM_BITS'(start_sum[b])
+                                       : entry_sum[e][b] + SUM_BITS'(merge_sum[b]);
+    end
+
+    gated_register #(.WIDTH(8 + 4 * SUM_BITS)) u_entry (
+      .clk        (clk),
+      .core_reset (core_reset),
+      .scan_en    (scan_en),
+      .enable     (take && (hit_any[e] || allocate[e])),
+      .d          ({word_next, sum_next}),
+      .q          ({entry_word[e], entry_sum[e]})
+    );
+  end
+
+  // RING STATE
+  logic [FREE_BITS-1:0] fresh_count;
+  logic [FREE_BITS-1:0] free_next;
+  logic [ENTRIES-1:0]   tail_next;
+
+  always_comb begin
+    fresh_count = '0;
+    tail_next   = tail;
+    for (int k = 1; k <= LANES; k++) begin
+      if (fresh_at_least[k]) begin
+        fresh_count = FREE_BITS'(k);
+        tail_next   = tail_ahead[k];
+      end
+    end
+  end
+
+  // Open entries take merges: valid, and not the head in its write cycle. A request for the word
+  // being written opens a new entry, whose read then follows the write.
+  logic               writing;
+  logic [ENTRIES-1:0] valid_next;
+  logic [ENTRIES-1:0] head_next;
+
+  assign valid_next = (entry_valid | (take ? allocate : '0)) & ~(writing ? head : '0);
+  assign head_next  = writing ? {head[ENTRIES-2:0], head[ENTRIES-1]} : head;
+
+  // The stall arrives late, so both free counts are formed ahead of it and it only selects.
+  logic [FREE_BITS-1:0] free_taken;
+  logic [FREE_BITS-1:0] free_held;
+  logic [LANES:1]       below_taken;
+  logic [LANES:1]       below_held;
+
+  assign free_taken = free_count - fresh_count + FREE_BITS'(writing);
+  assign free_held  = free_count + FREE_BITS'(writing);
+  assign free_next  = take ? free_taken : free_held;
+
+  always_comb begin
+    for (int k = 1; k <= LANES; k++) begin
+      below_taken[k] = free_taken < FREE_BITS'(k);
+      below_held[k]  = free_held < FREE_BITS'(k);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      entry_valid <= '0;
+      open        <= '0;
+      writing     <= 1'b0;
+      head        <= ENTRIES'(1);
+      serve       <= ENTRIES'(1);
+      tail        <= ENTRIES'(1);
+      free_count  <= FREE_BITS'(ENTRIES);
+      free_below  <= '0;
+    end else begin
+      entry_valid <= valid_next;
+      open        <= valid_next & ~(write_next ? head_next : '0);
+      writing     <= write_next;
+      head        <= head_next;
+      if (select) begin
+        serve <= {serve[ENTRIES-2:0], serve[ENTRIES-1]};
+      end
+      if (take) begin
+        tail <= tail_next;
+      end
+      free_count <= free_next;
+      free_below  <= take ? below_taken : below_held;
+    end
+  end
+
+  // BANK ENGINE VIEW
+  always_comb begin
+    serve_word = '0;
+    head_sum   = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (serve[e]) begin
+        serve_word = serve_word | entry_word[e];
+      end
+      if (head[e]) begin
+        head_sum = head_sum | entry_sum[e];
+      end
+    end
+  end
+
+  assign waiting = |(entry_valid & serve);
+  assign empty   = !(|entry_valid);
+
+endmodule

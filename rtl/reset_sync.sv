@@ -1,0 +1,25 @@
+// Core reset with asynchronous assertion and synchronous release.
+module reset_sync (
+  input  logic clk,
+  input  logic async_rst_n,
+  input  logic scan_mode,
+  output logic core_reset
+);
+
+  logic meta;
+  logic held;
+
+  always_ff @(posedge clk or negedge async_rst_n) begin
+    if (!async_rst_n) begin
+      meta <= 1'b1;
+      held <= 1'b1;
+    end else begin
+      meta <= 1'b0;
+      held <= meta;
+    end
+  end
+
+  // Scan shift needs the reset controlled from the pin, not from the chain.
+  assign core_reset = scan_mode ? !async_rst_n : held;
+
+endmodule
