@@ -1,0 +1,70 @@
+GATESYN := gatesyn
+LAYPNR := laypnr
+EQCHECK := eqcheck
+TOOL_VERSIONS := $(shell $(GATESYN) --version; $(LAYPNR) -version; $(EQCHECK) --version | head -1)
+
+# SYNTHESIS
+# Synthesis and the equivalence reference read one copy of the RTL, taken when
+# synthesis starts, so an edit during a run cannot set them apart.
+SOURCE_COPY = $(addprefix $(BUILD)/synth/source/,$(RTL_FILES))
+
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256
+	rm -rf $(BUILD)/synth/stages $(BUILD)/synth/source
+	mkdir -p $(BUILD)/synth/source
+	cp --parents $(RTL_FILES) $(BUILD)/synth/source/
+	SYNTH_DIR=$(BUILD)/synth SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SLOW_LIBS)" SDC_FILE=$(SDC_FUNC) \
+	  RTL_FILES="$(SOURCE_COPY)" $(GATESYN) tools/synth.tcl > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	@if grep -E '^Warning: \[SDC-' $(BUILD)/synth/synth.log | grep -v 'tools/synth.tcl'; then \
+	  echo "synthesis: the constraints do not apply cleanly"; exit 1; fi
+	@grep -E 'FLOW-04[0-2]' $(BUILD)/synth/synth.log || true
+	@cat $(BUILD)/synth/cells.txt
+
+# LAYOUT STAGES
+$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha256
+	NETLIST=$(BUILD)/synth/$(DESIGN).v STAGE=floorplan \
+	  $(LAYPNR) -threads $(THREADS) -exit flow/floorplan.tcl > $(BUILD)/floorplan/floorplan.log 2>&1 \
+	  || { tail -20 $(BUILD)/floorplan/floorplan.log; exit 1; }
+	@grep -E '^(die|core|cell|sram|utilization|scan)_' $(BUILD)/floorplan/floorplan.log
+
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256
+	STAGE=place $(LAYPNR) -threads $(THREADS) -exit flow/place.tcl > $(BUILD)/place/place.log 2>&1 \
+	  || { tail -20 $(BUILD)/place/place.log; exit 1; }
+	@cat $(BUILD)/place/reports/summary.txt
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its working folder, so
+# it runs in the real folder with its inputs one level below.
+EQUIV_DIR = $(realpath $(BUILD))/equiv
+EQUIV_LIBS = $(SLOW_LIBS)
+
+$(BUILD)/equiv/passed: $(BUILD)/equiv/inputs.sha256
+	rm -rf $(BUILD)/equiv/inputs $(BUILD)/equiv/passed
+	mkdir -p $(BUILD)/equiv/inputs
+	$(GATESYN) ref --top $(DESIGN) $(if $(LANES),-G LANES=$(LANES)) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	  --remove-port scan_out -o $(BUILD)/equiv/inputs/reference.v $(SOURCE_COPY) > $(BUILD)/equiv/reference.log 2>&1 \
+	  || { tail -20 $(BUILD)/equiv/reference.log; exit 1; }
+	STAGE=place EQUIV_NETLIST=$(BUILD)/equiv/inputs/netlist.v \
+	  $(LAYPNR) -threads $(THREADS) -exit flow/equiv_netlist.tcl > $(BUILD)/equiv/netlist.log 2>&1 \
+	  || { tail -20 $(BUILD)/equiv/netlist.log; exit 1; }
+	cp -r $(BUILD)/synth/stages $(BUILD)/equiv/inputs/stages
+	{ echo "# written by tools/flow.mk"; \
+	  echo "input_paths:"; \
+	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+	  echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN)'"; \
+	  echo "verilog_design2_top: '$(DESIGN)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk, hclk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['inputs/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: equiv.log"; } > $(BUILD)/equiv/job.yaml
+	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	  tail -5 run.log; test $$status -eq 0
+	touch $@
