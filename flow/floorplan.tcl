@@ -1,0 +1,67 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_libraries
+read_verilog $::env(NETLIST)
+link_design $top
+read_constraints $::env(SDC_FILE)
+set_dont_use $dont_use_cells
+
+# DIE SIZE
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set sram_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set sram_area [expr {$sram_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($cell_area + $sram_area) / $core_utilization}]
+
+# The die is 1.6 wide by 1 high, and the core inside its margin takes the
+# area: (1.6 h - 2 margin)(h - 2 margin) = core_area, solved for the height h.
+set margin $core_margin
+set linear [expr {2.0 * $margin * ($aspect_ratio + 1.0)}]
+set constant [expr {4.0 * $margin * $margin - $core_area}]
+set die_height [expr {($linear + sqrt($linear * $linear - 4.0 * $aspect_ratio * $constant)) / (2.0 * $aspect_ratio)}]
+set rows [expr {2 * round(($die_height - 2.0 * $margin) / (2.0 * $row_height))}]
+set sites [expr {round(($aspect_ratio * $die_height - 2.0 * $margin) / $site_width)}]
+set core_height [expr {$rows * $row_height}]
+set core_width [expr {$sites * $site_width}]
+set die_width [expr {$core_width + 2.0 * $margin}]
+set die_height [expr {$core_height + 2.0 * $margin}]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+puts [format "cell_area_um2 %.1f" $cell_area]
+puts [format "sram_area_um2 %.1f" $sram_area]
+puts [format "die_width_um %.3f" $die_width]
+puts [format "die_height_um %.3f" $die_height]
+puts [format "die_area_um2 %.1f" [expr {$die_width * $die_height}]]
+puts [format "core_area_um2 %.1f" [expr {$core_width * $core_height}]]
+puts [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $sram_area) / ($core_width * $core_height)}]]
+
+# MACROS AND PINS
+source [file join [file dirname [info script]] macros.tcl]
+source [file join [file dirname [info script]] pins.tcl]
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# POWER GRID
+source [file join [file dirname [info script]] pdn.tcl]
+
+# SCAN FLOPS
+source [file join [file dirname [info script]] scan_swap.tcl]
+global_connect
+check_supply_pins
+
+save_stage floorplan

@@ -1,0 +1,434 @@
+source [file join [file dirname [info script]] .. flow settings.tcl]
+set top $::env(DESIGN_TOP)
+set build $::env(BUILD_DIR)
+set layout [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build/place/$top.def"}]
+
+foreach lef $lefs {
+  read_lef $lef
+}
+read_def $layout
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set failures 0
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc verdict {check problems detail} {
+  if {[llength $problems] == 0} {
+    puts "check $check pass $detail"
+  } else {
+    incr ::failures
+    puts "check $check FAIL $detail"
+    foreach problem [lrange $problems 0 19] {
+      puts "  $problem"
+    }
+    if {[llength $problems] > 20} {
+      puts "  and [expr {[llength $problems] - 20}] more"
+    }
+  }
+}
+
+set srams {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend srams $inst
+  } else {
+    lappend cells $inst
+  }
+}
+
+# OUTLINE AND UTILIZATION
+# The die follows from the synthesized area at the starting utilization, and
+# the placed cells must still leave room for the clock tree and timing repair.
+set problems {}
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set ratio [expr {$die_width / $die_height}]
+if {abs($ratio - $aspect_ratio) > 0.01 * $aspect_ratio} {
+  lappend problems [format "die is %.3f by %.3f um, ratio %.3f" $die_width $die_height $ratio]
+}
+set synth_area 0.0
+set netlist [open $build/synth/$top.v]
+while {[gets $netlist line] >= 0} {
+  if {[regexp {^\s*([A-Za-z_]\w*)\s+\S+\s*\($} $line -> cell_name]} {
+    set master [[ord::get_db] findMaster $cell_name]
+    if {$master ne "NULL"} {
+      set synth_area [expr {$synth_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+}
+close $netlist
+set start_utilization [expr {$synth_area / $core_area}]
+if {abs($start_utilization - $core_utilization) > 0.005} {
+  lappend problems [format "synthesized area fills %.1f%% of the core" [expr {100.0 * $start_utilization}]]
+}
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set placed_utilization [expr {$placed_area / $core_area}]
+if {$placed_utilization > $max_placed_utilization} {
+  lappend problems [format "placed cells fill %.1f%% of the core" [expr {100.0 * $placed_utilization}]]
+}
+verdict utilization $problems [format "die %.2f x %.2f um, start %.1f%%, placed %.1f%%" \
+  $die_width $die_height [expr {100.0 * $start_utilization}] [expr {100.0 * $placed_utilization}]]
+
+# SRAM KEEP-OUTS
+set problems {}
+set halo [expr {round($macro_halo * $dbu)}]
+foreach sram $srams {
+  set box [$sram getBBox]
+  set left [expr {[$box xMin] - $halo}]
+  set right [expr {[$box xMax] + $halo}]
+  set bottom [expr {[$box yMin] - $halo}]
+  set upper [expr {[$box yMax] + $halo}]
+  foreach inst $cells {
+    set cell_box [$inst getBBox]
+    if {[$cell_box xMin] < $right && [$cell_box xMax] > $left &&
+        [$cell_box yMin] < $upper && [$cell_box yMax] > $bottom} {
+      lappend problems "[$inst getName] lies within the keep-out of [$sram getName]"
+    }
+  }
+}
+verdict keepout $problems "[llength $cells] cells against [llength $srams] SRAM keep-outs of $macro_halo um"
+
+# MACROS
+# The SRAMs stand upright on the south edge, tables west of banks, and each pin
+# edge faces the pin edge of its partner across the channel.
+set problems {}
+if {[llength $srams] != 8} {
+  lappend problems "[llength $srams] SRAMs, not 8"
+}
+set tables_east 0
+set banks_west [$die xMax]
+set pin_edges {}
+foreach sram $srams {
+  set name [$sram getName]
+  set box [$sram getBBox]
+  set orientation [$sram getOrient]
+  if {$orientation ni {R0 MY}} {
+    lappend problems "$name is $orientation, not upright"
+    continue
+  }
+  if {[$box yMin] != [$core yMin]} {
+    lappend problems "$name does not stand on the south edge of the core"
+  }
+  if {[string match $table_pattern $name]} {
+    set tables_east [expr {max($tables_east, [$box xMax])}]
+  } elseif {[string match $bank_pattern $name]} {
+    set banks_west [expr {min($banks_west, [$box xMin])}]
+  } else {
+    lappend problems "$name is neither table nor bank"
+  }
+  if {$orientation eq "R0"} {
+    lappend pin_edges [list $name [$box xMin] west]
+  } else {
+    lappend pin_edges [list $name [$box xMax] east]
+  }
+}
+if {$tables_east > $banks_west} {
+  lappend problems "tables reach east of the banks"
+}
+set channel [expr {round($channel_width * $dbu)}]
+set slack [expr {round(2 * $site_width * $dbu)}]
+foreach edge $pin_edges {
+  lassign $edge name x facing
+  set partner ""
+  foreach other $pin_edges {
+    lassign $other other_name other_x other_facing
+    set gap [expr {$facing eq "west" ? $x - $other_x : $other_x - $x}]
+    if {$other_facing ne $facing && $gap >= $channel && $gap <= $channel + $slack} {
+      set partner $other_name
+    }
+  }
+  if {$partner eq ""} {
+    lappend problems "the pins of $name face no partner across a $channel_width um channel"
+  }
+}
+verdict macros $problems "[llength $srams] SRAMs"
+
+# PIN SIDES
+set problems {}
+set sram_top [$core yMin]
+set spans {}
+foreach sram $srams {
+  set box [$sram getBBox]
+  set sram_top [expr {max($sram_top, [$box yMax])}]
+  lappend spans [list [$box xMin] [$box xMax]]
+}
+set sides [dict create]
+foreach {side patterns} $pin_sides {
+  foreach pattern $patterns {
+    dict set sides $pattern $side
+  }
+}
+set pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set wanted ""
+  dict for {pattern side} $sides {
+    if {[string match $pattern $name]} {
+      set wanted $side
+    }
+  }
+  set pin_boxes {}
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      lappend pin_boxes $box
+    }
+  }
+  if {$wanted eq "" || [llength $pin_boxes] == 0} {
+    lappend problems "$name has no side or no pin shape"
+    continue
+  }
+  incr pins
+  set box [lindex $pin_boxes 0]
+  set at [dict create \
+    top [expr {[$box yMax] == [$die yMax]}] \
+    bottom [expr {[$box yMin] == [$die yMin]}] \
+    left [expr {[$box xMin] == [$die xMin]}] \
+    right [expr {[$box xMax] == [$die xMax]}]]
+  if {![dict get $at $wanted]} {
+    lappend problems "$name is not on the $wanted edge"
+  } elseif {$wanted in {left right} && [$box yMin] < $sram_top} {
+    lappend problems "$name opens beside an SRAM"
+  } elseif {$wanted eq "bottom"} {
+    foreach span $spans {
+      if {[$box xMax] > [lindex $span 0] && [$box xMin] < [lindex $span 1]} {
+        lappend problems "$name opens below an SRAM"
+      }
+    }
+  }
+}
+verdict pins $problems "$pins signal pins"
+
+# SCAN CHAINS
+# Each chain is walked from its scan input along the SI pins to its scan
+# output; all its flops must reach the same clock port, and it must not end on
+# the first stage of a synchronizer.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc clock_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[$inst findITerm A] ne "NULL" && [$inst findITerm B] eq "NULL"} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc flop_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set name [$net getName]
+  if {![dict exists $::clock_of_net $name]} {
+    dict set ::clock_of_net $name [clock_port $net]
+  }
+  return [dict get $::clock_of_net $name]
+}
+
+proc crosses_clocks {inst clock} {
+  set pending [list [[$inst findITerm D] getNet] 0]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net level]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set source [$driver getInst]
+    if {[$source findITerm CLK] ne "NULL" && [$source findITerm GCLK] eq "NULL"} {
+      if {[flop_clock $source] ne $clock} {
+        return 1
+      }
+      continue
+    }
+    if {$level < 3} {
+      foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend pending [$iterm getNet] [expr {$level + 1}]
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set clock_of_net [dict create]
+set scan_masters [dict values [dict create {*}$flop_swaps]]
+set scan_flops [dict create]
+foreach inst $cells {
+  if {[[$inst getMaster] getName] in $scan_masters} {
+    dict set scan_flops [$inst getName] 0
+  }
+}
+
+# Repair puts buffers into the shift paths, so the walk goes through them.
+proc buffer_output {inst} {
+  set master [$inst getMaster]
+  if {[$inst findITerm A] eq "NULL" || [$inst findITerm Y] eq "NULL" || [llength [$master getMTerms]] > 4} {
+    return NULL
+  }
+  return [[$inst findITerm Y] getNet]
+}
+
+proc downstream {net} {
+  set scan_inputs {}
+  set nets [list $net]
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      set inst [$iterm getInst]
+      if {$pin eq "SI"} {
+        lappend scan_inputs $inst
+      } elseif {$pin eq "A"} {
+        set output [buffer_output $inst]
+        if {$output ne "NULL"} {
+          lappend nets $output
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return [list $scan_inputs $nets]
+}
+
+set problems {}
+set lengths [dict create]
+set chain_count 0
+foreach bterm [$block getBTerms] {
+  if {![regexp "^$scan_in_prefix\\\[(\[0-9\]+)\\\]\$" [$bterm getName] -> index]} {
+    continue
+  }
+  incr chain_count
+  set net [$bterm getNet]
+  set chain_clock ""
+  set length 0
+  set last ""
+  while {1} {
+    lassign [downstream $net] scan_inputs reached
+    if {[llength $scan_inputs] == 0} {
+      break
+    }
+    if {[llength $scan_inputs] > 1} {
+      lappend problems "chain $index forks after [$net getName]"
+    }
+    set next [lindex $scan_inputs 0]
+    set name [$next getName]
+    if {![dict exists $scan_flops $name] || [dict get $scan_flops $name]} {
+      lappend problems "chain $index reaches $name twice or through a cell that is no scan flop"
+      break
+    }
+    dict set scan_flops $name 1
+    set clock [flop_clock $next]
+    if {$chain_clock eq ""} {
+      set chain_clock $clock
+    } elseif {$clock ne $chain_clock} {
+      lappend problems "chain $index mixes $chain_clock and $clock at $name"
+    }
+    incr length
+    set last $next
+    set net [[$next findITerm QN] getNet]
+  }
+  set output [[$block findBTerm "$scan_out_prefix\[$index\]"] getNet]
+  if {$length == 0 || $output ni $reached} {
+    lappend problems "chain $index does not end at $scan_out_prefix\[$index\]"
+  } elseif {[crosses_clocks $last $chain_clock]} {
+    lappend problems "chain $index ends on [$last getName], the first stage of a synchronizer"
+  }
+  dict lappend lengths $chain_clock $length
+}
+dict for {name visited} $scan_flops {
+  if {!$visited} {
+    lappend problems "$name is on no chain"
+  }
+}
+set summary {}
+dict for {clock chain_lengths} $lengths {
+  set shortest [tcl::mathfunc::min {*}$chain_lengths]
+  set longest [tcl::mathfunc::max {*}$chain_lengths]
+  if {$longest - $shortest > 1} {
+    lappend problems "$clock chains run from $shortest to $longest flops"
+  }
+  lappend summary "$clock [llength $chain_lengths] x $shortest..$longest"
+}
+verdict chains $problems "[dict size $scan_flops] scan flops in $chain_count chains ([join $summary {, }])"
+
+# ROUTING LAYERS
+# Signals and the grid stay on M1 to M7; M8 and M9 belong to the chip grid.
+set problems {}
+set allowed {M1 M2 M3 M4 M5 M6 M7}
+foreach range [list $signal_layers $clock_layers] {
+  foreach layer [split $range -] {
+    if {$layer ni $allowed} {
+      lappend problems "the flow routes on $layer"
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        continue
+      }
+      set layer [[$wire getTechLayer] getName]
+      if {$layer ni $allowed} {
+        lappend problems "[$net getName] has a wire on $layer"
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] ni $allowed} {
+        lappend problems "[$bterm getName] has a pin on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+verdict layers $problems "signal $signal_layers, clock $clock_layers"
+
+if {$failures > 0} {
+  puts "check_floorplan: $failures of 6 checks failed on $layout"
+  exit 1
+}
+puts "check_floorplan: 6 checks passed on $layout"
