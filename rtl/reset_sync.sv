@@ -19,7 +19,8 @@ module reset_sync (
     end
   end
 
-  // Scan shift needs the reset controlled from the pin, not from the chain.
-  assign core_reset = scan_mode ? !async_rst_n : held;
+  // Scan capture needs the reset asserted from the pin, so scan_mode adds the pin's level. A plain
+  // select would be built with a consensus term that lets rst_n past the synchronizer in functional mode.
+  assign core_reset = held || (scan_mode && !async_rst_n);
 
 endmodule
