@@ -12,7 +12,7 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256
 	rm -rf $(BUILD)/synth/stages $(BUILD)/synth/source
 	mkdir -p $(BUILD)/synth/source
 	cp --parents $(RTL_FILES) $(BUILD)/synth/source/
-	SYNTH_DIR=$(BUILD)/synth SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SLOW_LIBS)" SDC_FILE=$(SDC_FUNC) \
+	SYNTH_DIR=$(BUILD)/synth SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" SDC_FILE=$(SDC_FUNC) \
 	  RTL_FILES="$(SOURCE_COPY)" $(GATESYN) tools/synth.tcl > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	@if grep -E '^Warning: \[SDC-' $(BUILD)/synth/synth.log | grep -v 'tools/synth.tcl'; then \
 	  echo "synthesis: the constraints do not apply cleanly"; exit 1; fi
@@ -21,12 +21,14 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256
 
 # LAYOUT STAGES
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha256
+	rm -f $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/floorplan/$(DESIGN).def $(BUILD)/floorplan/$(DESIGN).v
 	NETLIST=$(BUILD)/synth/$(DESIGN).v STAGE=floorplan \
 	  $(LAYPNR) -threads $(THREADS) -exit flow/floorplan.tcl > $(BUILD)/floorplan/floorplan.log 2>&1 \
 	  || { tail -20 $(BUILD)/floorplan/floorplan.log; exit 1; }
 	@grep -E '^(die|core|cell|sram|utilization|scan)_' $(BUILD)/floorplan/floorplan.log
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256
+	rm -f $(BUILD)/place/$(DESIGN).odb $(BUILD)/place/$(DESIGN).def $(BUILD)/place/$(DESIGN).v
 	STAGE=place $(LAYPNR) -threads $(THREADS) -exit flow/place.tcl > $(BUILD)/place/place.log 2>&1 \
 	  || { tail -20 $(BUILD)/place/place.log; exit 1; }
 	@cat $(BUILD)/place/reports/summary.txt
@@ -68,3 +70,9 @@ $(BUILD)/equiv/passed: $(BUILD)/equiv/inputs.sha256
 	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 	  tail -5 run.log; test $$status -eq 0
 	touch $@
+
+# TOOLS PRESENT
+tools-present:
+	@for command in $(GATESYN) $(LAYPNR) $(EQCHECK) openroad signoff; do \
+	  command -v $$command > /dev/null || { echo "$$command is not installed"; exit 1; }; \
+	done
