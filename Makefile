@@ -17,20 +17,24 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 SDC_HELPER_DIR := /opt/signoff
 
 # KIT
-# LVT carries the design; SLVT can be added for the few paths that need it.
+# Synthesis maps to LVT alone. Timing repair in placement may take SLVT cells
+# for the paths that need them, up to the share that the placement checks.
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 VT ?= LVT
+REPAIR_VT ?= SLVT
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-SLOW_LIBS := $(foreach vt,$(VT),\
+vt_libs = $(foreach vt,$(1),\
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
   $(LIB_DIR)/fakeram_256x128.lib
+SYNTH_LIBS := $(call vt_libs,$(VT))
+SLOW_LIBS := $(call vt_libs,$(VT) $(REPAIR_VT))
 LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,$(VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+  $(foreach vt,$(VT) $(REPAIR_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF*_ASAP7*
 
@@ -42,7 +46,7 @@ export SDC_FILE := $(SDC_FUNC)
 comma := ,
 space := $(empty) $(empty)
 
-.PHONY: all synth floorplan place equiv early check bench model ci signoff clean FORCE
+.PHONY: all synth floorplan place equiv early check bench model ci signoff clean FORCE tools-present
 all: place
 
 # INPUT CHECKSUMS
@@ -62,7 +66,7 @@ $(BUILD)/synth/inputs.sha256: FORCE
 	$(call checksums,LANES=$(LANES) VT="$(VT)" THREADS=$(THREADS),$(RTL_FILES) $(SDC_FILES) tools/synth.tcl)
 
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(DESIGN).v FORCE
-	$(call checksums,VT="$(VT)" THREADS=$(THREADS),$< $(SDC_FILES) $(FLOOR_SCRIPTS))
+	$(call checksums,VT="$(VT) $(REPAIR_VT)" THREADS=$(THREADS),$< $(SDC_FILES) $(FLOOR_SCRIPTS))
 
 $(BUILD)/place/inputs.sha256: $(BUILD)/floorplan/$(DESIGN).odb FORCE
 	$(call checksums,THREADS=$(THREADS),$< $(SDC_FILES) $(PLACE_SCRIPTS))
@@ -104,7 +108,29 @@ bench:
 signoff:
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/full
 
-ci: bench place equiv early check
+# CONTINUOUS INTEGRATION
+# Every step runs even after one has failed, so that a run shows every fault.
+# The steps after place need its layout, and fail without running if it failed.
+CI_STEPS := bench place equiv early check
+
+ci: tools-present
+	@passed=0; failed=0; placed=yes; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  start=$$(date +%s); \
+	  if [ $$placed = no ]; then \
+	    result="FAILED, no placed layout"; \
+	  elif $(MAKE) --no-print-directory $$step; then \
+	    result=passed; \
+	  else \
+	    result=FAILED; \
+	  fi; \
+	  if [ "$$result" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  if [ $$step = place ] && [ "$$result" != passed ]; then placed=no; fi; \
+	  echo "=== $$step $$result in $$(($$(date +%s) - start)) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # MODEL
 ifneq ($(wildcard model/model.mk),)

@@ -49,6 +49,11 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set random_seed 1
 
+# TIMING REPAIR
+set fast_vt_cells *_ASAP7_75t_SL
+set max_fast_vt_share 0.25
+set setup_margin 50.0                   ;# ps, for the clock tree and routed wires to come
+
 # SCAN
 set flop_swaps {
   DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L

@@ -287,11 +287,13 @@ proc crosses_clocks {inst clock} {
   return 0
 }
 
+# Timing repair may size a scan flop or change its threshold voltage, so scan
+# flops are told by their scan pins rather than by the swapped masters.
 set clock_of_net [dict create]
-set scan_masters [dict values [dict create {*}$flop_swaps]]
 set scan_flops [dict create]
 foreach inst $cells {
-  if {[[$inst getMaster] getName] in $scan_masters} {
+  set master [$inst getMaster]
+  if {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"} {
     dict set scan_flops [$inst getName] 0
   }
 }
