@@ -15,7 +15,7 @@ module bank #(
 
   input  logic                waiting,
   input  logic [7:0]          serve_word,
-  input  logic [3:0][24:0]    head_sum,
+  input  logic [3:0][24:0]    write_sum,
   output logic                select,
   output logic                write_next,
 
@@ -137,14 +137,42 @@ module bank #(
   assign read_data = memory_rdata;
 
   // WRITE DATA
-  logic [127:0] update_data;
+  // The partial sums of the entry are registered at the edge that registers its read data, so the
+  // write cycle only adds and saturates.
+  logic [3:0][24:0] entry_sum;
+  logic [127:0]     update_data;
+
+  gated_register #(.WIDTH(100)) u_write_sum (
+    .clk        (clk),
+    .core_reset (core_reset),
+    .scan_en    (scan_en),
+    .enable     (write_next),
+    .d          (write_sum),
+    .q          (entry_sum)
+  );
 
   // saturating sum per bin
+  // Synthesis builds a sum of early inputs as a ripple chain, which misses at the memory pins once
+  // placed. The sum is formed by bytes instead, each upper byte for both carries, and the carries
+  // only select.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
+      logic [31:0] addend;
       logic [32:0] total;
+      logic        carry;
 
-      total = {1'b0, read_register[32 * b +: 32]} + 33'(head_sum[b]);
+      addend = 32'(entry_sum[b]);
+      carry  = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        logic [8:0] plain;
+        logic [8:0] raised;
+
+        plain  = {1'b0, read_register[32 * b + 8 * k +: 8]} + {1'b0, addend[8 * k +: 8]};
+        raised = {1'b0, read_register[32 * b + 8 * k +: 8]} + {1'b0, addend[8 * k +: 8]} + 9'd1;
+        total[8 * k +: 8] = carry ? raised[7:0] : plain[7:0];
+        carry = carry ? raised[8] : plain[8];
+      end
+      total[32] = carry;
       update_data[32 * b +: 32] = total[32] ? 32'hFFFF_FFFF : total[31:0];
     end
   end

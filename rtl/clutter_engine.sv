@@ -1,7 +1,7 @@
 // Road-clutter and multipath echo engine.
 module clutter_engine #(
   parameter  int LANES       = 3,
-  parameter  int ENTRIES     = 20,
+  parameter  int ENTRIES     = 22,
   localparam int SCAN_CHAINS = 24
 ) (
   input  logic                   clk,
@@ -368,11 +368,11 @@ module clutter_engine #(
   logic [3:0][127:0]   bank_read_data;
 
   for (genvar b = 0; b < 4; b++) begin : gen_bank
-    logic            select;
-    logic            write_next;
-    logic            waiting;
-    logic [7:0]      serve_word;
-    logic [3:0][24:0] head_sum;
+    logic             select;
+    logic             write_next;
+    logic             waiting;
+    logic [7:0]       serve_word;
+    logic [3:0][24:0] write_sum;
 
     merge #(
       .LANES     (LANES),
@@ -394,7 +394,7 @@ module clutter_engine #(
       .write_next   (write_next),
       .waiting      (waiting),
       .serve_word   (serve_word),
-      .head_sum     (head_sum),
+      .write_sum    (write_sum),
       .empty        (merge_empty[b])
     );
 
@@ -410,7 +410,7 @@ module clutter_engine #(
       .out_address   (out_address),
       .waiting       (waiting),
       .serve_word    (serve_word),
-      .head_sum      (head_sum),
+      .write_sum     (write_sum),
       .select        (select),
       .write_next    (write_next),
       .acc_request   (acc_request),

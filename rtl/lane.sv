@@ -32,6 +32,26 @@ module lane (
   // The stall is formed here again from the bank terms so that it fans out to this lane's gates only.
   assign advance = !(|full);
 
+  // CARRY-SAVE TREE
+  // Reduces 21 words of 34 bits, three words to two at each level, keeping the sum modulo 2^34 in
+  // the first words of the result. Four levels take 19 words to four, and six take 16 to two.
+  function automatic logic [20:0][33:0] carry_save(input logic [20:0][33:0] words, input int levels);
+    logic [20:0][33:0] rows;
+    logic [20:0][33:0] reduced;
+
+    rows = words;
+    for (int level = 0; level < levels; level++) begin
+      reduced = '0;
+      for (int g = 0; g < 7; g++) begin
+        reduced[2 * g]     = rows[3 * g] ^ rows[3 * g + 1] ^ rows[3 * g + 2];
+        reduced[2 * g + 1] = ((rows[3 * g] & rows[3 * g + 1]) | (rows[3 * g] & rows[3 * g + 2])
+                              | (rows[3 * g + 1] & rows[3 * g + 2])) << 1;
+      end
+      rows = reduced;
+    end
+    return rows;
+  endfunction
+
   // ACTIVE COPY
   logic [59:0] settings;
   logic [47:0] motion;
@@ -120,13 +140,50 @@ module lane (
   assign s1_bounce    = s1_patch[56:55];
 
   // STAGE 2: PRODUCTS AND PATH
-  logic signed [27:0] product_x;
-  logic signed [27:0] product_y;
-  logic signed [27:0] product_yaw;
+  // The three products are formed as radix-4 rows of one carry-save tree, which stops at four
+  // words, and stage 3 adds these, so no carry runs the length of a product in this stage.
+  logic [20:0][33:0] velocity_rows;
+  logic [3:0][33:0]  velocity_words;
 
-  assign product_x   = $signed(vx) * $signed(s1_ux);
-  assign product_y   = $signed(vy) * $signed(s1_uy);
-  assign product_yaw = $signed(yaw) * $signed(s1_lever);
+  always_comb begin
+    logic [2:0] last_negative;
+
+    velocity_rows = '0;
+    for (int t = 0; t < 3; t++) begin
+      logic [33:0] multiplicand;
+      logic [11:0] multiplier;
+
+      multiplicand = (t == 0) ? {{18{vx[15]}}, vx} : (t == 1) ? {{18{vy[15]}}, vy} : {{18{yaw[15]}}, yaw};
+      multiplier   = (t == 0) ? s1_ux : (t == 1) ? s1_uy : s1_lever;
+      for (int j = 0; j < 6; j++) begin
+        logic        high;
+        logic        middle;
+        logic        low;
+        logic [33:0] magnitude;
+
+        // digit -2 .. 2 from bits 2j+1, 2j and 2j-1
+        high      = multiplier[2 * j + 1];
+        middle    = multiplier[2 * j];
+        low       = (j == 0) ? 1'b0 : multiplier[2 * j - 1];
+        magnitude = '0;
+        if (middle != low) begin
+          magnitude = multiplicand;
+        end
+        if ((high && !middle && !low) || (!high && middle && low)) begin
+          magnitude = multiplicand << 1;
+        end
+        // A negative digit is the inverted row plus one, and the one sits in the free low bits of
+        // the next row.
+        velocity_rows[6 * t + j] = (high ? ~magnitude : magnitude) << (2 * j);
+        if (j > 0) begin
+          velocity_rows[6 * t + j][2 * j - 2] = multiplier[2 * j - 1];
+        end
+      end
+      last_negative[t] = multiplier[11];
+    end
+    velocity_rows[18] = (34'(last_negative[0]) + 34'(last_negative[1]) + 34'(last_negative[2])) << 10;
+    velocity_words = 136'(carry_save(velocity_rows, 4));
+  end
 
   // path offsets and coefficient
   logic        path_exists;
@@ -162,30 +219,29 @@ module lane (
   assign path_amplitude   = s1_path[0] ? s1_amplitude : scaled_amplitude[19:8];
   assign path_range       = {2'b00, s1_range} + {path_range_offset[7], path_range_offset};
 
-  logic               s2_valid;
-  logic [8:0]         s2_range;
-  logic [11:0]        s2_amplitude;
-  logic [4:0]         s2_doppler_offset;
-  logic signed [27:0] s2_product_x;
-  logic signed [27:0] s2_product_y;
-  logic signed [27:0] s2_product_yaw;
+  logic             s2_valid;
+  logic [8:0]       s2_range;
+  logic [11:0]      s2_amplitude;
+  logic [4:0]       s2_doppler_offset;
+  logic [3:0][29:0] s2_velocity;
 
-  gated_register #(.WIDTH(1 + 9 + 12 + 5 + 3 * 28)) u_s2 (
+  gated_register #(.WIDTH(1 + 9 + 12 + 5 + 4 * 30)) u_s2 (
     .clk        (clk),
     .core_reset (core_reset),
     .scan_en    (scan_en),
     .enable     (advance),
     .d          ({path_exists, path_range, path_amplitude, path_doppler_offset,
-                  product_x, product_y, product_yaw}),
-    .q          ({s2_valid, s2_range, s2_amplitude, s2_doppler_offset,
-                  s2_product_x, s2_product_y, s2_product_yaw})
+                  velocity_words[3][29:0], velocity_words[2][29:0],
+                  velocity_words[1][29:0], velocity_words[0][29:0]}),
+    .q          ({s2_valid, s2_range, s2_amplitude, s2_doppler_offset, s2_velocity})
   );
 
   // STAGE 3: NEGATED VELOCITY SUM
+  // -(a + b + c + d) is formed as ~a + ~b + ~c + ~d + 4, so the negation joins the one sum.
   logic signed [29:0] negated_sum;
   logic               keep;
 
-  assign negated_sum = -(30'(s2_product_x) + 30'(s2_product_y) + 30'(s2_product_yaw));
+  assign negated_sum = ~s2_velocity[0] + ~s2_velocity[1] + ~s2_velocity[2] + ~s2_velocity[3] + 30'd4;
 
   // range window and zero amplitude
   assign keep = s2_valid && (s2_range[8:7] == 2'b00) && (s2_amplitude != '0);
@@ -205,39 +261,62 @@ module lane (
     .q          ({s3_valid, s3_range, s3_amplitude, s3_doppler_offset, s3_negated_sum})
   );
 
-  // STAGE 4: SCALED PRODUCT HALVES
-  // Only the low 34 bits of the scaled product reach the bin, so both halves are taken modulo.
-  logic [33:0] scaled_low;
-  logic [25:0] scaled_high;
+  // STAGE 4: SCALED PRODUCT IN CARRY-SAVE FORM
+  // Only the low 34 bits of the scaled product reach the bin, so its rows are taken modulo 2^34.
+  // The rows of the factor bits end in a carry-save tree, and stage 5 adds its two words.
+  logic [20:0][33:0] scaled_rows;
+  logic [1:0][33:0]  scaled_words;
 
-  assign scaled_low  = {{4{s3_negated_sum[29]}}, s3_negated_sum} * factor[7:0];
-  assign scaled_high = s3_negated_sum[25:0] * factor[15:8];
+  always_comb begin
+    scaled_rows = '0;
+    for (int j = 0; j < 16; j++) begin
+      if (factor[j]) begin
+        scaled_rows[j] = {{4{s3_negated_sum[29]}}, s3_negated_sum} << j;
+      end
+    end
+    scaled_words = 68'(carry_save(scaled_rows, 6));
+  end
 
   logic        s4_valid;
   logic [6:0]  s4_range;
   logic [11:0] s4_amplitude;
   logic [4:0]  s4_doppler_offset;
-  logic [25:0] s4_scaled_low;
-  logic [25:0] s4_scaled_high;
+  logic [33:0] s4_scaled_sum;
+  logic [33:0] s4_scaled_carry;
 
-  gated_register #(.WIDTH(1 + 7 + 12 + 5 + 26 + 26)) u_s4 (
+  gated_register #(.WIDTH(1 + 7 + 12 + 5 + 2 * 34)) u_s4 (
     .clk        (clk),
     .core_reset (core_reset),
     .scan_en    (scan_en),
     .enable     (advance),
-    .d          ({s3_valid, s3_range, s3_amplitude, s3_doppler_offset, scaled_low[33:8], scaled_high}),
-    .q          ({s4_valid, s4_range, s4_amplitude, s4_doppler_offset, s4_scaled_low, s4_scaled_high})
+    .d          ({s3_valid, s3_range, s3_amplitude, s3_doppler_offset, scaled_words[0], scaled_words[1]}),
+    .q          ({s4_valid, s4_range, s4_amplitude, s4_doppler_offset, s4_scaled_sum, s4_scaled_carry})
   );
 
   // STAGE 5: DOPPLER BIN AND BANK REQUEST
   // The Doppler offset and the half-bin rounding join the sum at bits 29 and 28, so the wrap
-  // modulo 32 falls out of the top five bits.
-  logic [25:0] bin_sum;
-  logic [4:0]  doppler;
-  logic [3:0]  bank_select;
+  // modulo 32 falls out of the top five bits. Below bit 28 only the carry counts. It is formed in
+  // groups of seven bits, each for both carries of the group below, because synthesis builds a
+  // long sum as a ripple chain.
+  logic       low_carry;
+  logic [5:0] bin_sum;
+  logic [4:0] doppler;
+  logic [3:0] bank_select;
 
-  assign bin_sum = s4_scaled_low + s4_scaled_high + {s4_doppler_offset, 21'b0} + 26'h0100000;
-  assign doppler = bin_sum[25:21];
+  always_comb begin
+    low_carry = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      logic plain;
+      logic raised;
+
+      plain     = 1'(({1'b0, s4_scaled_sum[7 * k +: 7]} + {1'b0, s4_scaled_carry[7 * k +: 7]}) >> 7);
+      raised    = 1'(({1'b0, s4_scaled_sum[7 * k +: 7]} + {1'b0, s4_scaled_carry[7 * k +: 7]} + 8'd1) >> 7);
+      low_carry = low_carry ? raised : plain;
+    end
+  end
+
+  assign bin_sum = s4_scaled_sum[33:28] + s4_scaled_carry[33:28] + 6'(low_carry) + {s4_doppler_offset, 1'b1};
+  assign doppler = bin_sum[5:1];
 
   // bank, word and bin
   always_comb begin

@@ -23,24 +23,31 @@ module merge #(
   input  logic                                 write_next,
   output logic                                 waiting,
   output logic [7:0]                           serve_word,
-  output logic [3:0][24:0]                     head_sum,
+  output logic [3:0][24:0]                     write_sum,
   output logic                                 empty
 );
 
-  localparam int SUM_BITS  = 25;
-  localparam int FREE_BITS = $clog2(ENTRIES + 1);
+  localparam int SUM_BITS   = 25;
+  localparam int LOW_BITS   = SLOT_BITS;
+  localparam int HIGH_BITS  = SUM_BITS - LOW_BITS;
+  localparam int LOWER_BITS = LOW_BITS / 2;
+  localparam int UPPER_BITS = LOW_BITS - LOWER_BITS;
+  localparam int FREE_BITS  = $clog2(ENTRIES + 1);
 
   // Entries form a ring: head is the oldest (the next written), serve the next selected, tail the next
   // allocated. Entries from head up to serve are in flight.
-  logic [ENTRIES-1:0]                    entry_valid;
-  logic [ENTRIES-1:0]                    open;
-  logic [ENTRIES-1:0][7:0]               entry_word;
-  logic [ENTRIES-1:0][3:0][SUM_BITS-1:0] entry_sum;
-  logic [ENTRIES-1:0]                    head;
-  logic [ENTRIES-1:0]                    serve;
-  logic [ENTRIES-1:0]                    tail;
-  logic [FREE_BITS-1:0]                  free_count;
-  logic [LANES:1]                        free_below;   // free_count < k, registered
+  logic [ENTRIES-1:0]                      entry_valid;
+  logic [ENTRIES-1:0]                      open;
+  logic [ENTRIES-1:0][7:0]                 entry_word;
+  logic [ENTRIES-1:0][3:0][LOW_BITS-1:0]   entry_low;
+  logic [ENTRIES-1:0][3:0][HIGH_BITS-1:0]  entry_high;
+  logic [ENTRIES-1:0][3:0]                 entry_carry;
+  logic [ENTRIES-1:0][3:0][HIGH_BITS-1:0]  high_settled;   // high part with its pending carry
+  logic [ENTRIES-1:0]                      head;
+  logic [ENTRIES-1:0]                      serve;
+  logic [ENTRIES-1:0]                      tail;
+  logic [FREE_BITS-1:0]                    free_count;
+  logic [LANES:1]                          free_below;   // free_count < k, registered
 
   // MATCH
   // match[i][e] says that slot i asks this bank for the word of entry e. It is formed a cycle ahead
@@ -171,12 +178,19 @@ module merge #(
   );
 
   // ENTRY UPDATE
+  // A partial sum is held as a low part as wide as one slot sum and a high part. A merge adds into
+  // the low part only and keeps its carry, which the next merge adds into the high part, so the
+  // adder is short. The sum of an entry is its settled high part above its low part. The addend
+  // is picked by match, which is registered, and not by hit, so the open and stall terms reach
+  // the entry only through its enable and the allocation select.
   for (genvar e = 0; e < ENTRIES; e++) begin : gen_entry
     logic [3:0][SLOT_BITS-1:0] merge_sum;
     logic [3:0][SLOT_BITS-1:0] start_sum;
     logic [7:0]                start_word;
     logic [7:0]                word_next;
-    logic [3:0][SUM_BITS-1:0]  sum_next;
+    logic [3:0][LOW_BITS-1:0]  low_next;
+    logic [3:0][HIGH_BITS-1:0] high_next;
+    logic [3:0]                carry_next;
 
     // merged and starting sums
     always_comb begin
@@ -184,7 +198,7 @@ module merge #(
       start_sum  = '0;
       start_word = '0;
       for (int i = 0; i < LANES; i++) begin
-        if (hit[i][e]) begin
+        if (match[i][e]) begin
           merge_sum = merge_sum | slot_sum[i];
         end
       end
@@ -198,18 +212,38 @@ module merge #(
 
     assign word_next = allocate[e] ? start_word : entry_word[e];
 
+    // Synthesis builds a narrow sum as a ripple chain of adder cells, too slow here once placed,
+    // so the upper half of the low part is formed for both carries of the lower half.
     for (genvar b = 0; b < 4; b++) begin : gen_bin
-      assign sum_next[b] = allocate[e] ? SUM_BITS'(start_sum[b])
-                                       : entry_sum[e][b] + SUM_BITS'(merge_sum[b]);
+      logic [LOW_BITS-1:0] low_part;
+      logic [LOW_BITS-1:0] addend;
+      logic [LOWER_BITS:0] lower_total;
+      logic [UPPER_BITS:0] upper_plain;
+      logic [UPPER_BITS:0] upper_raised;
+      logic [LOW_BITS:0]   low_total;
+
+      assign low_part     = entry_low[e][b];
+      assign addend       = merge_sum[b];
+      assign lower_total  = {1'b0, low_part[LOWER_BITS-1:0]} + {1'b0, addend[LOWER_BITS-1:0]};
+      assign upper_plain  = {1'b0, low_part[LOW_BITS-1:LOWER_BITS]} + {1'b0, addend[LOW_BITS-1:LOWER_BITS]};
+      assign upper_raised = {1'b0, low_part[LOW_BITS-1:LOWER_BITS]} + {1'b0, addend[LOW_BITS-1:LOWER_BITS]}
+                            + 1'b1;
+      assign low_total    = {lower_total[LOWER_BITS] ? upper_raised : upper_plain,
+                             lower_total[LOWER_BITS-1:0]};
+
+      assign low_next[b]        = allocate[e] ? start_sum[b] : low_total[LOW_BITS-1:0];
+      assign carry_next[b]      = !allocate[e] && low_total[LOW_BITS];
+      assign high_settled[e][b] = entry_high[e][b] + HIGH_BITS'(entry_carry[e][b]);
+      assign high_next[b]       = allocate[e] ? '0 : high_settled[e][b];
     end
 
-    gated_register #(.WIDTH(8 + 4 * SUM_BITS)) u_entry (
+    gated_register #(.WIDTH(8 + 4 * (SUM_BITS + 1))) u_entry (
       .clk        (clk),
       .core_reset (core_reset),
       .scan_en    (scan_en),
       .enable     (take && (hit_any[e] || allocate[e])),
-      .d          ({word_next, sum_next}),
-      .q          ({entry_word[e], entry_sum[e]})
+      .d          ({word_next, low_next, high_next, carry_next}),
+      .q          ({entry_word[e], entry_low[e], entry_high[e], entry_carry[e]})
     );
   end
 
@@ -229,12 +263,18 @@ module merge #(
     end
   end
 
-  // Open entries take merges: valid, and not the head in its write cycle. A request for the word
-  // being written opens a new entry, whose read then follows the write.
+  // An entry takes merges up to and including the cycle in which its word is read, because the
+  // bank registers its sums at the next edge, with the read data. A request for the word after
+  // that takes a new entry. For either entry of a frame such a request comes in cycle 1 of the
+  // frame or later, so the new entry is allocated after both selection edges of the frame. It is
+  // read in a later frame, after the write of the closed entry in cycle 2 or 3 of this one.
   logic               writing;
+  logic               selected;
+  logic [ENTRIES-1:0] reading;
   logic [ENTRIES-1:0] valid_next;
   logic [ENTRIES-1:0] head_next;
 
+  assign reading    = selected ? {serve[0], serve[ENTRIES-1:1]} : '0;
   assign valid_next = (entry_valid | (take ? allocate : '0)) & ~(writing ? head : '0);
   assign head_next  = writing ? {head[ENTRIES-2:0], head[ENTRIES-1]} : head;
 
@@ -260,6 +300,7 @@ module merge #(
       entry_valid <= '0;
       open        <= '0;
       writing     <= 1'b0;
+      selected    <= 1'b0;
       head        <= ENTRIES'(1);
       serve       <= ENTRIES'(1);
       tail        <= ENTRIES'(1);
@@ -267,8 +308,9 @@ module merge #(
       free_below  <= '0;
     end else begin
       entry_valid <= valid_next;
-      open        <= valid_next & ~(write_next ? head_next : '0);
+      open        <= (open | (take ? allocate : '0)) & ~reading;
       writing     <= write_next;
+      selected    <= select;
       head        <= head_next;
       if (select) begin
         serve <= {serve[ENTRIES-2:0], serve[ENTRIES-1]};
@@ -282,16 +324,26 @@ module merge #(
   end
 
   // BANK ENGINE VIEW
+  // The entry written next cycle is the head after this cycle. Its sums are taken with the pending
+  // carries added, and the bank registers them.
+  logic [3:0][LOW_BITS-1:0]  write_low;
+  logic [3:0][HIGH_BITS-1:0] write_high;
+
   always_comb begin
     serve_word = '0;
-    head_sum   = '0;
+    write_low  = '0;
+    write_high = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (serve[e]) begin
         serve_word = serve_word | entry_word[e];
       end
-      if (head[e]) begin
-        head_sum = head_sum | entry_sum[e];
+      if (head_next[e]) begin
+        write_low  = write_low | entry_low[e];
+        write_high = write_high | high_settled[e];
       end
+    end
+    for (int b = 0; b < 4; b++) begin
+      write_sum[b] = {write_high[b], write_low[b]};
     end
   end
 
