@@ -21,8 +21,8 @@ PARTIAL_BITS = 25
 # cycle 16. OUT starts the cycle after the drain is seen complete, and the
 # first beat reaches the port four cycles after that.
 STROBE_CYCLE = 1
-RUN_START = 9
-LANE_STAGES = 7
+RUN_START = 7
+LANE_STAGES = 6
 FIRST_REQUEST = RUN_START + LANE_STAGES
 OUT_LATENCY = 5
 FRAME_ORIGIN = RUN_START
@@ -280,7 +280,7 @@ def simulate_chirp(scene, lanes, entries, check=True):
         for bank, queue in enumerate(queues):
             new_words = 0
             for word in merges[bank]:
-                owners = [entry for entry in queue if entry.word == word and (entry.select is None or entry.select + 2 > cycle)]
+                owners = [entry for entry in queue if entry.word == word and (entry.select is None or entry.select + 1 > cycle)]
                 if check and len(owners) > 1:
                     raise ModelError(f"bank {bank} word {word} has {len(owners)} open entries in cycle {cycle}")
                 if owners:

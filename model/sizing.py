@@ -10,7 +10,7 @@ import clutter_model as model
 import make_cases
 
 LANE_COUNTS = (3, 4, 5)
-ENTRY_COUNTS = (8, 12, 16, 20, 24)
+ENTRY_COUNTS = (8, 12, 16, 20, 22, 24)
 TARGET = 3900
 MARGIN_LIMIT = 3700
 COMMAND = "python3 model/sizing.py"
