@@ -5,7 +5,9 @@ Design review
 The architecture plan was reviewed before any design work (R1 to R12). The design was reviewed again
 after the bridge handshake and the merge-buffer depth changed (S1 and S2), and S3 was found while the
 bridge was specified. Each row gives the failing case, its severity, the fix and what covers it. A test
-is named once it exists, and until then the last column says what is planned.
+is named once it exists, and until then the last column says what is planned. The bench runs are those
+of *Road-clutter engine specification*, section Verification, and all six pass in the sign-off bench run
+on the RTL of commit ``0d1aa9b``. The Murphi runs are those of *Models*, section Murphi model.
 
 .. list-table::
    :header-rows: 1
@@ -23,86 +25,97 @@ is named once it exists, and until then the last column says what is planned.
      - serious
      - In a stall cycle no merge buffer takes anything. Merge-entry updates are gated by the stall like the
        lane registers.
-     - planned: the Murphi model of the merge and bank pipeline at two banks, and a stall-stress run with
-       one bank full while another receives merges
+     - Murphi model (run r1 fails, good passes). Bench run ``test=stress``, whose patterns put new words
+       of one bank beside merges into another. In part, because the testbench cannot see the stall and
+       does not know which cycles had one bank full.
    * - R2
      - Entry a is selected at *s* and read at *s* + 1, and the sum was registered at *s* + 2. A request
        for word a in cycle *s* + 1 merged after the adder had read the partial sum, so W(a) wrote 700
        instead of 800.
      - serious
-     - The read data is registered and the write data is formed in the write cycle from the partial sum as
-       it then stands. A request in the write cycle takes a new entry, read after W(a).
-     - planned: the Murphi model, and a directed case with a request to a busy word in each cycle of its
-       read-modify-write
+     - The bank registers the entry's sums beside the read data at edge *s* + 2, and the entry takes no
+       merge after its read cycle *s*. A request in cycle *s* + 1 or *s* + 2 takes a new entry, read
+       after W(a).
+     - Murphi model (runs r2 and late_merge fail, good passes). Bench run ``test=stress`` with a hot word
+       repeated at spacings of one to six patches. In part, because no directed case puts a request in
+       each cycle of a read-modify-write.
    * - R3
      - Tables are loaded and accumulators preloaded while the sequencer is idle, when the table and bank
        root gates are closed, so the SRAMs saw no edge and the writes were lost.
      - serious
      - ``access_pending`` from ``regs`` opens both root gates one cycle before a request reaches an SRAM.
-     - planned: runs that load the tables and preload and read back accumulators while idle, then run a
-       chirp on them
+     - Bench runs ``test=bus`` (table and accumulator writes and reads while idle) and ``test=stress``
+       (accumulators preloaded while idle, then a chirp). Every run loads its table while idle.
    * - R4
      - The SRAM drives its output unknown after an edge without a read. A read followed by a stall froze
        the fetch's capture register, which later took unknown data for eight patches in an ordinary chirp.
      - serious
      - Table read data is captured on the edge after each read, whatever the stall. Only the dealing to the
        lanes stalls.
-     - planned: the stall-stress run with reads next to stall onsets, and gate-level simulation from
-       random starts
+     - Bench run ``test=stress``, with table reads among many stall cycles and an SRAM model that drives
+       unknown data after an edge without a read. In part, because the gate-level simulation from random
+       starts has not run.
    * - R5
      - The sequencer reaches IDLE at the first reset edge and the root gates close, so gated groups keep
        random valid bits and pointers. A stale merge entry then writes a random sum after the clear has
        passed its word.
      - serious
      - Every clock gate is forced open while its domain's reset is asserted.
-     - planned: gate-level simulation from random and all-ones starts, and the four-state reset check
+     - Bench run ``test=resets`` (core resets 700 and 2,200 cycles into a chirp, then exact chirps). In
+       part, because the gate-level simulation from random and all-ones starts and the four-state reset
+       check have not run.
    * - R6
      - AHB may start a transfer on the edge after ``hresetn`` rises. A bridge held in reset two edges
        longer by a synchronizer answered that transfer OKAY without doing it.
      - serious
      - The ``hclk`` end takes ``hresetn`` directly as its synchronous reset.
-     - planned: the fabric-reset run with a write and a read in the first ``hclk`` cycle after
-       ``hresetn`` rises
+     - Bench run ``test=resets``: four fabric resets in mid-transfer, each followed by a write and a read
+       in the first ``hclk`` cycle after ``hresetn`` rises, both checked.
    * - R7
      - An accumulator write in the tenth cycle of the post-reset clear was allowed because the sequencer
        looked idle, and the clear zeroed it later. A strobe during the clear had no stated outcome.
      - serious
      - CLEAR is a state that counts as busy. Accumulator accesses end in ERROR and a strobe is an overrun.
-     - planned: the core-reset run with an accumulator access and a strobe in the first cycle after
-       release and again during CLEAR
+     - Bench run ``test=resets``: an accumulator write and a strobe in the first cycles after release,
+       and an accumulator write, a read and a strobe during CLEAR.
    * - R8
      - A plain port register for ``ahb_hreadyout`` either completes a read before its data returns or
        inserts wait states on IDLE transfers.
      - minor
      - ``ahb_hreadyout`` is registered from a decode of ``ahb_hsel``, ``ahb_htrans[1]``, ``ahb_hready`` and
        the bridge state, as a stated exception.
-     - planned: bench protocol assertions (no wait state on IDLE, two-cycle ERROR)
+     - Every bench run. The testbench's AHB master checks each transfer for no wait state on IDLE, a
+       two-cycle ERROR and the reset values.
    * - R9
      - The stall held the chirp cycle counter, so a chirp with 1,000 stall cycles reported 1,000 cycles
        too few.
      - minor
      - The chirp cycle counter is never held. Only the patch and path counters stall.
-     - planned: the workload run compares CHIRP_LENGTH with the testbench's count
+     - Every bench run compares CHIRP_LENGTH with the testbench's own count after each chirp, stalled
+       chirps of ``test=stress`` included.
    * - R10
      - Reflector range offsets that are multiples of 4 put all three paths of a ring in one bank. At
        three distinct words a path a ring needs up to 18 bank cycles against 12 lane cycles.
      - minor
      - The reference model and the workload include that setting, and the merge buffers are sized for it
        (see S2).
-     - planned: the reference model's estimate, and a road-scene run at offsets 4 and 8 that prints its
-       chirp length
+     - Reference model (case road_offset4 in *Merge buffer sizing*) and bench run ``test=workload``
+       at offsets +4 and +8 (2,582 cycles, ``FIGURE r10_chirp_cycles``).
    * - R11
      - With the bulk of the flops behind two gate levels, an ungated port register is clocked about 90 ps
        before the mean at SS, beyond the port skew limit.
      - minor
      - Port registers sit behind a leaf gate of the same cell and depth under an always-enabled root gate.
-     - planned: port skew from the first placed and clocked run and from the sign-off clock check
+     - planned: port-register skew from the clock-tree stage and the sign-off clock check. The placement
+       run of commit ``0d1aa9b`` used ideal clocks.
    * - R12
      - One table read gives eight patches, which a one-word fetch deals as 3 + 3 + 2 or 5 + 3, so RUN took
        2,304 cycles at three lanes and 1,536 at five.
      - minor
      - The fetch holds two words from each table.
-     - planned: the bench at the chosen ``LANES``, with the chirp length checked against the model
+     - Bench run ``test=workload`` at three lanes. Its road chirp takes 2,582 cycles, the reference
+       model's figure. In part, because the testbench prints the model's figures but does not compare
+       them.
    * - S1
      - With a toggle handshake, a 2 ns ``rst_n`` pulse clears the core end while the ``hclk`` end, which
        learns of the reset through two flops, still holds its toggle. The core end takes the held toggle
@@ -111,19 +124,21 @@ is named once it exists, and until then the last column says what is planned.
      - A four-phase handshake with the command held in registers that ``hresetn`` does not clear, and a
        link handshake (``link_down``, ``link_clear``) after every core reset, so the core end takes no
        request until the ``hclk`` end has dropped ``req`` and answered the old access.
-     - planned: core-reset runs with ``rst_n`` pulses from 2 ns up during AHB writes, checking that each
-       write takes effect at most once
+     - Bench run ``test=resets``: ten 2 ns ``rst_n`` pulses before, during and after an arm write, each
+       checking that the arm bit is clear and no chirp starts. Longer core resets meet AHB reads in the
+       same run.
    * - S2
      - 128 range-sorted rings of 16 patches with reflector offsets +4 and +8, each ring over all 32 Doppler
        bins, need 24 words of one bank per ring. With 8 entries about 16 must be written before the lanes
        move on, so RUN takes about 3,950 cycles and the chirp about 4,500.
      - serious
-     - Deeper merge buffers (``ENTRIES``, default 16). Feeding each lane from its own table with addresses
-       one ring apart was not taken, because it ties the engine to one ring length and table order. The
-       sizing cases now include rings that span all Doppler words, and the final depth follows from the
+     - Deeper merge buffers (``ENTRIES``, 22 at three lanes). Feeding each lane from its own table with
+       addresses one ring apart was not taken, because it ties the engine to one ring length and table
+       order. The sizing cases include rings that span all Doppler words, and the depth follows from the
        reference model.
-     - planned: the reference model's sizing on the all-Doppler ring cases, and a bench run of that case
-       that prints its chirp length
+     - Reference model (*Merge buffer sizing*, worst of 18 all-Doppler ring scenes 3,223 cycles at 22
+       entries) and bench run ``test=workload`` with one such scene (2,587 cycles, ``FIGURE
+       s2_chirp_cycles``). In part, because the testbench does not run the worst scene.
    * - S3
      - A one-cycle ``hresetn`` pulse drops ``req`` just as the core end raises ``ack`` for the old access.
        If the ``hclk`` end raised a new ``req`` at once, the late ``ack`` would complete the new transfer
@@ -132,5 +147,6 @@ is named once it exists, and until then the last column says what is planned.
      - The core end raises ``ack`` only if its synchronized ``req`` stayed high through the access, and
        discards the response otherwise. ``req`` stays low for at least three ``hclk`` cycles and rises only
        while the synchronized ``ack`` is low, which leaves a margin of 1 ns.
-     - planned: fabric-reset runs with one-cycle ``hresetn`` pulses at each cycle of an access, each
-       followed at once by a read
+     - Bench run ``test=resets``: fabric resets of two to four ``hclk`` cycles at four points of a read,
+       each followed at once by a write and a read. In part. The one-cycle pulse is not driven, because
+       *Road-clutter engine interface* asks for ``hresetn`` low for at least two edges.

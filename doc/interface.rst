@@ -123,8 +123,8 @@ registered at the port and outputs come from registers, except where the descrip
      - ``clk``
      - 0.45 ns
      - west
-     - Port register ANDed with the inverted synchronized core reset, so it falls as soon as ``rst_n``
-       falls.
+     - Port register ANDed with the inverse of the core reset, so it falls as soon as ``rst_n`` falls
+       and no beat is accepted while the core is in reset.
    * - ``chirp_start``
      - in
      - 1
@@ -138,7 +138,8 @@ registered at the port and outputs come from registers, except where the descrip
      - ``clk``
      - 0.4 ns
      - east
-     - Port register ANDed with the inverted synchronized core reset.
+     - Port register ANDed with the inverse of the core reset, so it falls as soon as ``rst_n`` falls
+       and no beat is offered while the core is in reset.
    * - ``map_tdata[255:0]``, ``map_tlast``
      - out
      - 256, 1
@@ -160,8 +161,9 @@ registered at the port and outputs come from registers, except where the descrip
      - both
      - 2.0 ns
      - south
-     - Scan shift enable (opens every clock gate) and scan mode (the core reset follows ``rst_n``
-       directly). Both are low in functional mode.
+     - Scan shift enable (opens every clock gate) and scan mode (``rst_n`` also asserts the core reset
+       directly, and its release still passes the two synchronizer flops). Both are low in functional
+       mode.
    * - ``scan_in[23:0]``
      - in
      - 24
@@ -461,9 +463,11 @@ which lets a test preload a bin, for example close to saturation, before a chirp
 the preloaded value, streams the result and clears the bin.
 
 An accumulator access is served only if the sequencer is IDLE in the core cycle in which the access
-reaches the register unit. Otherwise it ends in ERROR and does nothing. An access that is served
-completes before the first accumulator update of a chirp whose strobe is at the port in that cycle or
-later, so a written value is part of that chirp's map and a read returns the value before the chirp.
+reaches the register unit. Otherwise it ends in ERROR and does nothing. The sequencer leaves IDLE at the
+end of cycle 1 of a chirp, so an access that reaches the register unit in cycle 1 or earlier is served.
+A served access uses bank cycles that the chirp does not need and completes before the chirp's first
+accumulator update, so a written value is part of that chirp's map and a read returns the value before
+the chirp.
 
 Every bin reads as zero once CLEAR has finished after the core reset, and after each chirp's map
 output.

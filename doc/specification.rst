@@ -8,10 +8,12 @@ the ego motion, the Doppler bin factor and two reflectors, send each patch along
 enabled bounce paths through the lanes, add each result into four accumulator banks, and stream the
 finished map out while clearing it. A chirp, map output included, must end within 3,900 cycles.
 
-The engine is one flat ASAP7 block of about 50,000 placed cells and eight 256 x 128 SRAMs. A flat block is
-within what the flow handles at this size, and it keeps the two hardest nets, the shared parameters and
-the stall, out of partition budgets. The ports, registers and their timing are in *Road-clutter engine
-interface*, which this note does not repeat.
+The engine is one flat ASAP7 block with three lanes and eight 256 x 128 SRAMs. The requirements name
+about 50,000 placed cells, and three lanes came nearest to that figure. The merge buffers hold most of the
+flops, so the design is about twice that size (see Floorplan and power grid). A flat block is within what
+the flow handles at this size, and it keeps the two hardest nets, the shared parameters and the stall,
+out of partition budgets. The ports, registers and their timing are in *Road-clutter engine interface*,
+which this note does not repeat.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +32,7 @@ interface*, which this note does not repeat.
    * - port prefixes
      - ``ego_``, ``chirp_``, ``map_``, ``ahb_``, ``scan_``
    * - parameters
-     - ``LANES`` (default 4, legal 3 to 5), ``ENTRIES`` (merge-buffer depth, default 16),
+     - ``LANES`` (default 3, legal 3 to 5), ``ENTRIES`` (merge-buffer depth, default 22),
        ``SCAN_CHAINS`` (24, a local parameter of the top)
    * - SRAM
      - ``fakeram_256x128`` behind the wrapper ``sram_256x128``
@@ -42,33 +44,22 @@ Chirp sequence
 ==============
 
 The sequencer runs through the states below. Cycle 0 is the cycle in which the strobe is at the
-``chirp_start`` port.
+``chirp_start`` port. The lengths are those of the RTL at its default sizes.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 60 28
-
-   * - State
-     - Work
-     - Length
-   * - CLEAR
-     - Writes zero to words 0 to 255 of all four banks after every core reset. Counts as busy.
-     - 256 cycles
-   * - IDLE
-     - Waits for a strobe. Serves AHB accesses to the accumulators.
-     - open
-   * - LOAD
-     - Copies the shadow snapshots into the active copy of each lane.
-     - fixed, 4 to 8 cycles
-   * - RUN
-     - Deals the patches to the lanes, three paths each.
-     - 3 x ceil(2048 / ``LANES``) plus stalls
-   * - DRAIN
-     - Waits until the lanes and merge buffers are empty and the last bank write has landed.
-     - about 15 cycles
-   * - OUT
-     - Reads and clears the map and streams it out.
-     - 512 beats plus about 5 cycles
+=======  ========================================  ==============================================
+state    length                                    work
+=======  ========================================  ==============================================
+CLEAR    256 cycles                                Writes zero to words 0 to 255 of all four banks
+                                                   after every core reset. Counts as busy.
+IDLE     open                                      Waits for a strobe. Serves AHB accesses to the
+                                                   accumulators.
+LOAD     4 cycles (cycles 2 to 5)                  Copies the shadows into the active copy of each
+                                                   lane and reads the first two table rows.
+RUN      3 x ceil(2048 / ``LANES``) + 1, stalls    Deals the patches to the lanes, three paths each.
+DRAIN    about 11 cycles                           Waits until the lanes and merge buffers are empty
+                                                   and the last bank write has landed.
+OUT      515 cycles with ``map_tready`` high       Reads and clears the map and streams it out.
+=======  ========================================  ==============================================
 
 Start
 -----
@@ -81,16 +72,17 @@ increments. A strobe while IDLE and not armed is ignored.
 The snapshot edges are chosen so that a change made in or before cycle 0 belongs to this chirp and a
 change made in cycle 1 or later belongs to the next one.
 
-* The register shadows (bin factor, both reflectors) are taken at the end of cycle 1, the cycle in which
-  the sequencer also reads the arm bit. A write that the register unit completes in cycle *c* is visible
-  from cycle *c* + 1, so writes up to cycle 0 are taken.
-* The ego shadows are taken at the end of cycle 2. A beat accepted at the port in cycle *c* is
-  registered at the end of *c* and written into the shadows at the end of *c* + 1, so beats up to cycle 0
-  are taken.
+* The bin factor and both reflectors are copied into every lane at the edge that ends cycle 1, the cycle
+  in which the sequencer also reads the arm bit. A register write that ``regs`` completes in cycle *c*
+  changes its shadow at the edge that ends cycle *c*, so writes completed up to cycle 0 are taken and a
+  write completed in cycle 1 is not.
+* The ego values are copied into every lane at the edge that ends cycle 2, the first LOAD cycle. A beat
+  accepted at the port in cycle *c* is registered at the end of *c* and written into the shadows at the
+  end of *c* + 1, so beats accepted up to cycle 0 are taken and a beat accepted in cycle 1 is not.
 
-The snapshot registers then pass through one broadcast register stage into the active copy in each lane.
-LOAD has a fixed length between 4 and 8 cycles, which the RTL sets. The fetch reads the first table row
-during LOAD, so the first patches are dealt in the first RUN cycle.
+The lane root gate opens on the strobe register for the first copy. LOAD lasts four cycles (2 to 5). The
+fetch reads table rows 0 and 1 in its first two cycles, so the first patches are dealt in cycle 6, the
+first RUN cycle.
 
 RUN
 ---
@@ -104,55 +96,41 @@ issued its three paths.
 DRAIN and OUT
 -------------
 
-DRAIN waits until the lane stages and the merge buffers are empty and the last bank write has
-landed. OUT then reads and clears the map (see Map output). The chirp ends in the cycle in which the beat
-with ``map_tlast`` is accepted. ``map_tx`` reports it with a registered pulse in the next cycle, and the
-sequencer is IDLE one cycle after that.
+DRAIN waits until the lane stages, the bank request register and the merge buffers are empty. An entry
+stays in its buffer until its write has landed, so the last bank write has landed then. OUT then reads
+and clears the map (see Map output). The chirp ends in the cycle in which the beat with ``map_tlast`` is
+accepted. ``map_tx`` reports it with a registered pulse in the next cycle, and the sequencer is IDLE one
+cycle after that.
 
-The chirp length is counted by a 16-bit counter that runs free from cycle 0 and saturates. Stalls do not
-hold it, so the reported length includes them.
+The chirp length is counted by a 16-bit counter that counts from cycle 0, is never held and saturates.
+A chirp whose last beat is accepted in cycle *t* has the length *t* + 1. Stalls and map back-pressure
+are included.
 
 Cycle budget
 ------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
+=====================================  ===========  ===========  ===========
+phase                                  LANES = 3    LANES = 4    LANES = 5
+=====================================  ===========  ===========  ===========
+strobe and LOAD (cycles 0 to 5)        6            6            6
+dealing without stalls                 2,049        1,536        1,230
+last deal to empty buffers             10           12           10
+empty buffers to last beat accepted    517          517          517
+total without stalls                   2,582        2,071        1,763
+stall allowance to 3,900               1,318        1,829        2,137
+=====================================  ===========  ===========  ===========
 
-   * - Phase
-     - ``LANES`` = 3
-     - ``LANES`` = 4
-     - ``LANES`` = 5
-   * - strobe to first bank request
-     - 15
-     - 15
-     - 15
-   * - RUN without stalls
-     - 2,049
-     - 1,536
-     - 1,230
-   * - DRAIN
-     - 15
-     - 15
-     - 15
-   * - OUT
-     - 517
-     - 517
-     - 517
-   * - total without stalls
-     - about 2,600
-     - about 2,080
-     - about 1,780
-   * - stall allowance to 3,900
-     - about 1,300
-     - about 1,800
-     - about 2,100
+The totals are the reference model's road-scene lengths, which do not stall, and the testbench measures
+the same 2,582 cycles at three lanes. A dealt patch passes five lane stages and the bank request
+register, so the first request reaches the merge buffers in cycle 12. The row for the last writes
+depends on their frame phase. After the buffers are empty the sequencer needs two cycles to enter OUT,
+and the first beat is accepted five cycles after the buffers are empty.
 
-The first request needs two cycles for the strobe, six for a LOAD of six cycles and seven for the lane
-stages. The banks set the stall count. Each bank completes one read-modify-write every two cycles, so four
-banks give two per cycle. If no request merged, the 6,144 requests of a chirp (2,048 patches, three paths)
-would need 3,072 cycles even with perfectly balanced banks, close to the 3,350 cycles of RUN and allowance
-at four lanes. Range-sorted patches keep the banks far from balanced, so merging must carry the budget.
+The banks set the stall count. Each bank completes one read-modify-write every two cycles, so four banks
+give two per cycle. If no request merged, the 6,144 requests of a chirp (2,048 patches, three paths)
+would need 3,072 cycles even with perfectly balanced banks, close to the 3,367 cycles of RUN and
+allowance at three lanes. Range-sorted patches keep the banks far from balanced, so merging must carry
+the budget.
 
 
 Data formats and arithmetic
@@ -197,30 +175,13 @@ Only the low 34 bits of -*S* *k* matter, so the lane forms (-*S* mod 2\ :sup:`34
 up, toward plus infinity, at half a bin, and taking five bits wraps the bin modulo 32, as the sensor
 aliases it.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 15 15 15 25 30
-
-   * - vx
-     - ux
-     - *k*
-     - -*S* *k* / 2\ :sup:`29`
-     - *d*
-   * - 1280 (10 m/s)
-     - 1024 (1.0)
-     - 6144 (1.5)
-     - -15.0
-     - 17
-   * - 128 (1 m/s)
-     - 1024 (1.0)
-     - 10240 (2.5)
-     - -2.5
-     - 30 (rounded up to -2)
-   * - -128 (-1 m/s)
-     - 1024 (1.0)
-     - 10240 (2.5)
-     - +2.5
-     - 3 (rounded up to 3)
+==============  ==========  ============  ========================  ======================
+vx              ux          *k*           -*S* *k* / 2\ :sup:`29`   *d*
+==============  ==========  ============  ========================  ======================
+1280 (10 m/s)   1024 (1.0)  6144 (1.5)    -15.0                     17
+128 (1 m/s)     1024 (1.0)  10240 (2.5)   -2.5                      30 (rounded up to -2)
+-128 (-1 m/s)   1024 (1.0)  10240 (2.5)   +2.5                      3 (rounded up to 3)
+==============  ==========  ============  ========================  ======================
 
 In these examples vy, yaw and the lever are zero.
 
@@ -261,33 +222,38 @@ Units
      - Stream slave into the ego shadows.
    * - ``sequencer``
      - ``clk``
-     - Chirp state machine, overrun detection, chirp cycle counter, accumulator clear after reset.
+     - Chirp state machine, overrun detection, chirp cycle counter, accumulator clear after reset, map
+       read order.
    * - ``patch_fetch``
      - ``clk``
      - Reads the four tables, holds two words from each, deals patches to the lanes, and serves the AHB
        table port in cycles in which it does not read.
    * - ``lane`` x ``LANES``
      - ``clk``
-     - Active parameter copy, velocity, Doppler bin, paths, bank request register.
+     - Active parameter copy, velocity, Doppler bin, paths, lane request register.
+   * - ``request_combine``
+     - ``clk``
+     - Bank request register. Adds the lane requests for one word together, one slot for each lane.
    * - ``merge`` x 4
      - ``clk``
-     - Merge buffer of one bank and its share of the stall decision.
+     - Merge buffer of one bank and its term of the stall.
    * - ``bank`` x 4
      - ``clk``
-     - Read-modify-write engine, clear, and read and clear for the map.
+     - Read-modify-write engine, clear, read and clear for the map, and the AHB accumulator port.
    * - ``map_tx``
      - ``clk``
      - Output FIFO, skid register, stream master.
    * - wrappers
      -
-     - ``sram_256x128``, ``clock_gate`` (kit ICG with test enable), ``sync_cell`` (two-flop
-       synchronizer), ``reset_sync`` (asynchronous assertion, synchronous release, bypassed in scan
-       mode)
+     - ``sram_256x128``, ``clock_gate`` (kit ICG with test enable), ``gated_register`` (register behind
+       leaf gates of at most 32 flops each), ``sync_cell`` (two-flop synchronizer), ``reset_sync``
+       (asynchronous assertion, synchronous release, see Resets)
 
 Unit connections
 ----------------
 
-All signals below are in the ``clk`` domain, active high and registered at the producer.
+All signals below are in the ``clk`` domain and active high. They are registered at the producer unless
+the table says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -315,6 +281,23 @@ All signals below are in the ``clk`` domain, active high and registered at the p
      - ``arm``, ``bin_factor[15:0]``, ``reflector0[24:0]``, ``reflector1[24:0]``
    * - ``ego_rx`` to lanes
      - ``ego_vx[15:0]``, ``ego_vy[15:0]``, ``ego_yaw[15:0]``
+   * - sequencer and fetch to lanes
+     - ``load_settings`` and ``load_ego`` (copy the settings or the ego values), ``deal_valid`` (one bit a
+       lane), ``deal_first`` (path 0), ``deal_path[2:0]`` (one-hot), ``deal_patch`` (64 bits a lane), all
+       decoded from registered state
+   * - lanes to ``request_combine``
+     - ``request_bank[3:0]`` (one-hot, zero for no request), ``request_word[7:0]``, ``request_bin[1:0]``,
+       ``request_amplitude[11:0]``
+   * - ``request_combine`` to merge
+     - ``slot_bank[3:0]``, ``slot_word[7:0]`` and four 14-bit bin sums ``slot_sum`` for each slot, and
+       ``next_bank`` (the slot banks of the next cycle, not registered), from which each merge buffer
+       registers its word matches a cycle ahead
+   * - merge to all stalled units
+     - ``full[3:0]``, one term a bank, not registered. Each unit forms the stall from them itself.
+   * - merge and bank
+     - To the bank: ``waiting``, ``serve_word[7:0]`` and ``write_sum`` (the four sums of the entry
+       written next, not registered). Back: ``select`` and ``write_next``, decoded from the frame phase
+       and ``waiting``.
    * - sequencer to ``regs``
      - ``seq_idle``, ``seq_clear``, ``seq_state[2:0]``, ``overrun_pulse``, ``chirp_length[15:0]``,
        ``chirp_count[15:0]``, ``overrun_count[15:0]``. The sticky overrun bit lives in ``regs``.
@@ -330,15 +313,17 @@ Patch fetch and lanes
 =====================
 
 The fetch reads one row (one address in all four tables) for every eight patches. It holds two rows, so
-a lane step can take patches from both when ``LANES`` is 3 or 5 and eight patches do not divide evenly
-into lane steps. At four lanes a row lasts two lane steps (six cycles), so the table port is free in at
-least four cycles of every six for AHB accesses.
+a lane step can take patches from both when eight patches do not divide evenly into lane steps, as at
+three and five lanes. It reads the next row at the edge that ends the first path of a lane step that
+crosses into a new row, so the data has landed before that step begins. At three lanes a row lasts eight
+cycles, so the table port is free in at least seven cycles of every eight for AHB accesses.
 
 Read data is captured on the edge after each read, whatever the stall, because the SRAM drives its
 output unknown after any edge without a read. Only the dealing to the lanes stalls.
 
-Each lane holds an active copy of vx, vy, yaw, *k* and both reflectors, loaded in LOAD. Shared
-parameters therefore never fan out beyond one lane. The lane pipeline has seven register stages.
+Each lane holds an active copy of vx, vy, yaw, *k* and both reflectors (see Start). Shared parameters
+therefore never fan out beyond one lane. The lane has five register stages, and the bank request
+register follows them.
 
 .. list-table::
    :header-rows: 1
@@ -347,23 +332,26 @@ parameters therefore never fan out beyond one lane. The lane pipeline has seven 
    * - Stage
      - Contents
    * - 1
-     - Input register: patch, path index (0 to 2), valid.
+     - Input register: path, valid, and the patch, which loads on path 0 only.
    * - 2
-     - The three 16 x 12 products. The reflector amplitudes (*a* *c*\ :sub:`m`) >> 8 are formed in
-       parallel from here on.
+     - The three 16 x 12 products as radix-4 rows, reduced to four words by a carry-save tree. The path
+       range *r* + *dr*, the amplitude (*a* or (*a* *c*\ :sub:`m`) >> 8) and the Doppler offset of the
+       path.
    * - 3
-     - Negated sum -*S*, 30 bits.
+     - Negated sum -*S*, 30 bits, with the negation folded into the one sum. The range drop and the
+       zero-amplitude drop clear the valid bit here.
    * - 4
-     - First half of the truncated 34-bit product (-*S*) *k*.
+     - The truncated product (-*S*) *k* modulo 2\ :sup:`34` as a sum word and a carry word.
    * - 5
-     - Second half of the product, plus 2\ :sup:`28`.
+     - Lane request register. The Doppler offset and the half-bin rounding join the sum at bits 29 and
+       28, so *d* = (-*S* *k* + 2\ :sup:`28` + *dd* 2\ :sup:`29`) [33:29], and bank, word and bin
+       follow from *r* and *d*.
    * - 6
-     - Doppler bin *d*.
-   * - 7
-     - Bank request register, after the path offsets, the range drop and the amplitude select.
+     - Bank request register (``request_combine``). Requests of different lanes to one word of one
+       bank are added per bin into one slot, so the slots of a cycle hold distinct words.
 
-Each lane stage sits behind leaf clock gates enabled by the inverse of the stall, so a stalled lane
-holds all its stages.
+Each stage sits behind leaf clock gates enabled by the inverse of the stall, so a stalled lane holds all
+its stages.
 
 
 Merge buffers, banks and the stall
@@ -373,27 +361,35 @@ Merge entries
 -------------
 
 Each bank has a merge buffer of ``ENTRIES`` entries, allocated and served in order as a circular buffer.
-An entry holds a word address (8 bits), four partial sums of 25 bits and a state (free, waiting or in
-flight). The largest sum one bin can collect in a chirp is 6,144 x 4,095 = 25,159,680, below
-2\ :sup:`25`, so a partial sum cannot wrap.
+An entry holds a word address (8 bits), four partial sums and its state. The largest sum one bin can
+collect in a chirp is 6,144 x 4,095 = 25,159,680, below 2\ :sup:`25`, so a 25-bit partial sum cannot wrap.
+
+A partial sum is kept as a 14-bit low part, an 11-bit high part and one pending carry. The stored value is
+(high + carry) 2\ :sup:`14` + low. A merge adds only into the low part and keeps its carry, which the next
+update adds into the high part, so the entry adder is 14 bits long. The low part is as wide as a slot sum,
+which holds 3 x 4,095 at three lanes. The sums go to the bank with the pending carries added.
 
 Taking requests
 ---------------
 
-In a cycle without stall, the buffer of bank *b* takes all registered lane requests whose bank is *b*.
+In a cycle without stall, the buffer of bank *b* takes every slot of the bank request register whose
+bank is *b*.
 
-* Requests to one word in the same cycle are added together.
-* A request whose word has an entry that is waiting, or in flight and not in its write cycle, is added
-  into that entry's partial sums.
-* A request for any other word takes a new entry. This includes a word whose entry is in its write cycle.
+* A slot whose word has an entry that is waiting, or whose read address is at the SRAM in this cycle, is
+  added into that entry's partial sums.
+* A slot for any other word takes a new entry. This includes a word whose entry was read in the previous
+  cycle or is in its write cycle.
 
-There is therefore at most one entry per word that can still merge.
+An entry therefore closes to merges once its word has been read, and there is at most one entry per word
+that can still merge.
 
 Bank engine
 -----------
 
 A bank has one SRAM port. During RUN and DRAIN it works in four-cycle frames, R(a) R(b) W(a) W(b), on the
-two oldest waiting entries.
+two oldest waiting entries. The frame counters of the four banks start at phase 0 in the first RUN cycle
+and run in step. An entry is selected from registered state, so an entry allocated at edge *e* can be
+selected at edge *e* + 1 at the earliest.
 
 .. list-table::
    :header-rows: 1
@@ -403,58 +399,80 @@ two oldest waiting entries.
      - Entry a
      - Entry b
    * - *s*
-     - Selected at edge *s*, read address at the SRAM. Merges allowed.
+     - Selected at edge *s*, read address at the SRAM. Last cycle that merges.
      -
    * - *s* + 1
-     - SRAM reads at edge *s* + 1. Merges allowed.
-     - Selected, read address at the SRAM. Merges allowed.
+     - SRAM reads at edge *s* + 1. Closed.
+     - Selected, read address at the SRAM. Last cycle that merges.
    * - *s* + 2
-     - Read data registered at edge *s* + 2. Write data formed from it and the partial sums as they now
-       stand, saturating per bin. No merge.
-     - SRAM reads. Merges allowed.
+     - Read data and the entry's sums registered at edge *s* + 2. Write data is their saturating sum per
+       bin.
+     - SRAM reads. Closed.
    * - *s* + 3
      - Written at edge *s* + 3, then free.
-     - Read data registered. Write data formed. No merge.
+     - Read data and sums registered. Write data formed.
    * - *s* + 4
      -
      - Written at edge *s* + 4, then free.
 
-A request for word a in cycle *s* + 2 takes a new entry. That entry is younger than a and is read in a
-later frame, after W(a) has landed, so read-after-write order holds without a bypass. A second entry for
-word a cannot be selected in the same frame, because it did not exist when b was selected.
+The bank registers the sums beside the read data, so the write cycle only adds and saturates. The entry
+must therefore be closed after its read cycle. A request for word a in cycle *s* + 1 or *s* + 2 takes a new
+entry, allocated at edge *s* + 2 or later. For either entry of the frame this is after both selection
+edges of the frame (*s* and *s* + 1), so the new entry is read in a later frame, after the write of the
+closed entry. Read-after-write order thus holds without a bypass.
 
-The read data is registered before use because it arrives about 240 ps after the edge, and the write
-cycle then has the whole period for the 32-bit adds and the saturation ahead of the SRAM setup.
+The read data is registered before use because it arrives about 240 ps after the edge. The 32-bit adds
+of the write cycle are formed by bytes with the carries selecting, ahead of the SRAM setup.
 
-Outside RUN and DRAIN the bank port serves other work.
+The bank port also serves other work.
 
 * CLEAR writes zero to words 0 to 255.
 * OUT reads and clears (see Map output).
-* IDLE serves AHB accumulator accesses.
+* An AHB accumulator access uses any cycle in which the port is not needed by CLEAR, OUT or the update
+  engine. Only an access accepted while the sequencer was IDLE is issued (see Accumulator access).
 
 The read data register loads only on the edge after a read, for the same reason as in the fetch.
+
+Accumulator access
+------------------
+
+``regs`` accepts an accumulator access only if the sequencer is IDLE in the cycle in which the command
+arrives. The sequencer leaves IDLE at the end of cycle 1 of a chirp, so an access that arrives in cycle 1
+is still accepted. The access does not wait for any state. Its read reaches the SRAM three cycles after
+the command and its write four cycles after the read, in cycles in which the bank port is free, so even
+the latest accepted access has written by cycle 8. The first merge entry of a chirp reaches the SRAM in
+cycle 14 at the earliest, and the update engine claims the port only from then on. A strobe in the same
+cycle or later therefore cannot block an accepted access or overtake it, and the access lands before the
+chirp accumulates.
 
 Stall
 -----
 
-For each bank *b* the merge buffer counts the distinct words among this cycle's requests to *b* that have
-no entry to merge into. The bank is full if that count exceeds its free entries. The stall is the OR of
-the four full terms, decided in the same cycle from the lane request registers and the registered state
-of the merge buffers.
+For each bank *b* the merge buffer counts the new words among this cycle's slots to *b*, that is the slots
+without an entry to merge into. The bank is full if that count exceeds its free entries. An entry is
+occupied from its allocation up to and including its write cycle. The stall is the OR of the four full
+terms.
 
 In a stall cycle no merge buffer takes anything, including a bank that has room. The lane registers, the
-fetch's dealing, the patch and path counters and all merge-entry updates hold. The bank engines, the
-SRAM read capture, entry release after a write and the chirp cycle counter run on. Because all buffers
-hold, the frozen lane registers present the same requests again in the next cycle and no request is
-counted twice.
+bank request register, the fetch's dealing, the patch and path counters and all merge-entry updates hold.
+The bank engines, the SRAM read capture, entry release after a write and the chirp cycle counter run on.
+Because all buffers hold, the frozen slots present the same requests again in the next cycle and no
+request is counted twice.
 
 The requirement is one cycle from the registered bank requests to the enable of every lane register. To
-meet it, each lane computes its own copy of the final OR from the four full terms, and the stall drives
-clock gate enables rather than data multiplexers. Each leaf gate covers 16 to 32 flops. With about 1,700
-pipeline flops in four lanes and about 110 bits in each merge entry, the stall drives about 350 gate
-enables. A simpler rule that stalls whenever any bank has fewer than ``LANES`` free entries can be
-decided a cycle early, and is the fallback if the path does not close. It costs ``LANES`` entries of
-depth.
+meet it the decision starts from registers only.
+
+* Each merge buffer registers, a cycle ahead, which entries hold the word of each slot. The match is taken
+  from the lane request words that become the slot words at the same edge.
+* The free count is compared with 1 to ``LANES`` ahead of time, and the comparisons are registered.
+* The next free count is formed both with and without the cycle's new entries, and the stall only
+  selects between the two.
+
+Each stalled unit forms its own OR of the four full terms, and the stall drives clock gate enables rather
+than data multiplexers. A stall gate covers at most 32 flops, and the stall reaches about 410 gate
+enables, of which 352 are on merge entries. A simpler rule that stalls whenever any bank has fewer than
+``LANES`` free entries could be decided a cycle early, and is the fallback if the path fails with the
+clock tree. It costs ``LANES`` entries of depth.
 
 Merge-buffer sizing
 -------------------
@@ -467,26 +485,20 @@ multiples of 4, all three paths of a ring land in the same bank. We size on the 
 * each ring spanning all 32 Doppler bins, so each path touches all 8 words of its range bin,
 * hence 24 distinct words of one bank per ring.
 
-At four lanes a ring takes 16 / 4 x 3 = 12 lane cycles. The same bank sees a new ring every four rings,
-and its 24 read-modify-writes take 48 cycles, which equals the 48 lane cycles of four rings. The banks
-therefore carry this case only if all repeated requests to a word merge. The first write of a ring
-lands about five cycles after its first request, so the bank has written about four of the 24 words
-when the ring's last request arrives. A buffer that holds the rest of the working set, about 20 entries,
-merges all repeats.
+At three lanes a ring takes 16 lane cycles, and the same bank sees a new ring every 64 cycles. Its 24
+read-modify-writes take 48 cycles, so the banks carry this case if the repeated requests to a word merge.
+A buffer too small for the working set fails steeply. The lanes stall when the ring's new words exceed
+the free entries, and while they wait the bank writes back the oldest words. The ring's later lane steps
+hit those words again, so each such request takes a new entry and costs another read-modify-write.
+Closing an entry at its read adds to this, because a repeat that arrives in the two cycles after the read
+also takes a new entry.
 
-A smaller buffer fails steeply. The lanes stall when the ring's new words exceed the free entries, and
-while they wait the bank writes back the oldest words. The ring's later lane steps hit those words again,
-so each such request takes a new entry and costs another read-modify-write. With 8 entries the lanes
-would wait for about 16 writes in each ring even without the lost merges, so RUN alone would take about
-3,950 cycles against 1,536 without stalls. The lost merges make it worse.
-
-By the same argument 16 entries hold a forward-looking road scene with offsets of +4 and +8, where a
-ring spans few Doppler words. For rings that span all eight Doppler words the argument asks for about 20
-entries at four lanes. The reference model measures the chirp length for each depth
-on these cases, and its figure (to be measured on the final cases) sets the default before RTL freeze.
-A different order of patches within the table, such as feeding each lane from its own ring, was not
-taken, because it ties the engine to one ring length and table order, while a deeper buffer holds for
-any order.
+The reference model measures the chirp length for each depth (*Merge buffer sizing*). At three lanes
+the worst of 18 all-Doppler ring scenes takes 6,739 cycles at 16 entries, 4,174 at 20 and 3,223 at 22,
+while the road scene takes 2,582 cycles from 12 entries on. The default of 22 is the smallest depth at
+which every road case ends within 3,700 cycles, which leaves 200 cycles of margin. A different order of
+patches within the table, such as feeding each lane from its own ring, was not taken, because it ties
+the engine to one ring length and table order, while a deeper buffer holds for any order.
 
 
 Map output
@@ -502,7 +514,8 @@ does.
 ``map_tx`` holds a FIFO of four beats, an output register and a skid register. ``map_tready`` selects the
 skid register and pops the FIFO. A read is issued only when these can hold the beats already stored, the
 beats of the reads still in the two-cycle read latency and the new one, so a low ``map_tready`` loses no
-beat. ``map_tvalid`` is gated by the synchronized core reset, so it is low while the core is in reset.
+beat. ``map_tvalid`` is the output register's valid ANDed with the inverse of ``core_reset``, so it is low
+while the core is in reset.
 
 
 Clocks, resets and crossings
@@ -511,22 +524,12 @@ Clocks, resets and crossings
 Clocks
 ------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 18 18 52
-
-   * - Clock
-     - Functional
-     - Shift
-     - Uncertainty (setup, hold)
-   * - ``clk``
-     - 1.0 GHz
-     - 200 MHz
-     - 30 ps, 8 ps
-   * - ``hclk``
-     - 400 MHz
-     - 200 MHz
-     - 75 ps, 75 ps
+========  ==========  =======  =========================
+clock     functional  shift    uncertainty (setup, hold)
+========  ==========  =======  =========================
+``clk``   1.0 GHz     200 MHz  30 ps, 8 ps
+``hclk``  400 MHz     200 MHz  75 ps, 75 ps
+========  ==========  =======  =========================
 
 The two clocks are asynchronous. Timing is closed at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
 
@@ -534,18 +537,26 @@ Resets
 ------
 
 Every flop except the two in ``reset_sync`` has a synchronous reset or none, because no ASAP7 scan flop has
-an asynchronous reset. ``reset_sync`` asserts ``core_reset`` as soon as ``rst_n`` falls and releases it two
-``clk`` edges after ``rst_n`` rises. In scan mode ``core_reset`` follows ``rst_n`` directly. The bridge's
-``hclk`` end takes ``hresetn`` directly as its synchronous reset, because AHB releases it on an ``hclk``
-edge and a transfer may start on the next one.
+an asynchronous reset. The two ``reset_sync`` flops are set as soon as ``rst_n`` falls and release
+``core_reset`` two ``clk`` edges after ``rst_n`` rises. The output is
+
+    ``core_reset`` = ``held`` OR (``scan_mode`` AND NOT ``rst_n``),
+
+with ``held`` the second flop. In scan mode the pin therefore asserts ``core_reset`` at once, and the
+release still passes the two flops. The OR form is needed because synthesis built a plain select between
+the pin and ``held`` with a consensus term that let ``rst_n`` past the synchronizer in functional mode.
+
+The bridge's ``hclk`` end takes ``hresetn`` directly as its synchronous reset, because AHB releases it on
+an ``hclk`` edge and a transfer may start on the next one.
 
 A reset of one domain alone returns that domain to its idle state while the other runs on.
 
 * Core reset alone. All core registers return to their reset values, a chirp in progress is abandoned and
-  the sequencer spends 256 cycles in CLEAR. ``ego_tready`` and ``map_tvalid`` are ANDed with the inverse
-  of ``core_reset``, so they fall with ``rst_n`` and no beat is transferred at the edge that resets the
-  logic behind them. A strobe while in reset is ignored. The tables keep their contents. The bridge's core
-  end sets ``link_down``, and AHB accesses end in ERROR until the link handshake below has finished.
+  the sequencer spends 256 cycles in CLEAR. ``ego_tready`` and ``map_tvalid`` are their registers ANDed
+  with the inverse of ``core_reset``, the only outputs that do not come straight from a register. They
+  fall with ``rst_n``, so no transfer is taken while the logic behind them is in reset. A strobe while in
+  reset is ignored. The tables keep their contents. The bridge's core end sets ``link_down``, and AHB
+  accesses end in ERROR until the link handshake below has finished.
 * Fabric reset alone. The ``hclk`` end returns to idle with ``req`` low. The core end completes any access
   it had already started and returns to idle without answering it. The core, the streams and the chirp
   are not affected. The first transfer after ``hresetn`` rises is taken at once and completes after the
@@ -632,38 +643,35 @@ Clock gating and idle power
 Gating is done at two levels. In the ``clk`` domain a gated flop sits under one root gate and one leaf
 gate, so the gated flops share one gate depth.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
+==================  ==================================================================
+root gate           enabled when
+==================  ==================================================================
+lanes               strobe register set, LOAD, RUN or DRAIN
+fetch with tables   LOAD or RUN, ``access_pending``, or a table access in progress
+merge with banks    CLEAR, RUN, DRAIN or OUT, ``access_pending``, or an accumulator access
+                    in progress
+map output          DRAIN or OUT
+ports and control   always
+==================  ==================================================================
 
-   * - Root gate
-     - Enabled when
-   * - lanes
-     - LOAD, RUN or DRAIN
-   * - fetch with tables
-     - LOAD or RUN, or ``access_pending``
-   * - merge with banks
-     - CLEAR, RUN, DRAIN or OUT, or ``access_pending``
-   * - map output
-     - OUT
-   * - ports and control
-     - always
+The root enables are the registered sequencer state bits, so a group receives the edges that end the
+cycles of its states. The lanes also open on the strobe register to copy the bin factor and reflectors
+at the end of cycle 1, and the map group opens in DRAIN so that its read credit is settled before the
+first read. ``access_pending`` rises one cycle before a request reaches an SRAM, so AHB accesses while
+idle find the table and bank clocks running. SRAM clock pins sit below their group's root gate.
 
-The root enables come from registered sequencer state, raised one cycle ahead of the state that needs the
-clock. ``access_pending`` rises one cycle before a request reaches an SRAM, so AHB accesses while idle find
-the table and bank clocks running. SRAM clock pins sit below their group's root gate.
-
-The leaf gates are the stall gates on lane stages and merge-entry updates, and data-enable gates on the
-shadows, register banks, merge entries and the output FIFO. Port registers sit behind leaf gates under the
-always-enabled root gate, so their clock arrives at the same depth as the bulk of the flops.
+The leaf gates are the stall gates on lane stages, the bank request register and merge-entry updates,
+and data-enable gates on the shadows, register banks, merge entries and the output FIFO. Port registers
+sit behind leaf gates under the always-enabled root gate, so their clock arrives at the same depth as the
+bulk of the flops.
 
 Every gate, root and leaf, is forced open while its domain's reset is asserted (enable = functional
 enable OR reset), so the synchronous reset reaches all flops. The test enable of each gate is
 ``scan_en``.
 
 Only the ``reset_sync`` flops, the strobe register, the sequencer state and the chirp cycle counter are
-never gated off, about 30 flops. The target is at least 92% of flops behind a clock gate, which this
-structure meets with a wide margin.
+never gated off. In the synthesis of commit ``0d1aa9b`` these are 28 flops, and the other 16,572 of the
+16,600 flops sit behind a clock gate, against the target of at least 92%.
 
 With no chirp armed and AHB quiet, only the clock tree down to the root gates and the always-enabled
 leaves, the free-running flops and leakage draw power. The target is a standard-cell power in this state
@@ -678,12 +686,12 @@ Scan
 Flops are replaced by scan flops (SDFH) after the floorplan and stitched by location after global
 placement. The RTL declares the scan ports and ties ``scan_out`` low. Each chain shifts on one clock.
 
-* ``SCAN_CHAINS`` is 24, 23 chains on ``clk`` and one on ``hclk``. At the flop estimate below (about
-  13,700 ``clk`` flops) a ``clk`` chain holds about 600 flops, and one load shifts in 3 us at 200 MHz. The
-  ``hclk`` chain holds the bridge's ``hclk`` end, about 120 flops. The count may be retuned after the first
-  synthesis.
+* ``SCAN_CHAINS`` is 24. The placement run of commit ``0d1aa9b`` stitched 16,598 scan flops into 23
+  ``clk`` chains of 716 or 717 flops and one ``hclk`` chain of 109 flops, which runs from ``scan_in[23]``
+  to ``scan_out[23]``. One load shifts in 3.6 us at 200 MHz.
+* The two ``reset_sync`` flops have an asynchronous set and are not scanned.
 * The SDFH output is QN, so a chain inverts at every stage.
-* ``scan_en`` opens all clock gates. ``scan_mode`` bypasses ``reset_sync``.
+* ``scan_en`` opens all clock gates. In scan mode ``rst_n`` asserts ``core_reset`` directly (see Resets).
 
 
 SRAM macro
@@ -708,48 +716,50 @@ Floorplan and power grid
 Area
 ----
 
+The figures below come from the synthesis and the placement run of commit ``0d1aa9b`` (three lanes, 22
+entries, run record Placement after the path fixes). Figures that rest on the SRAM's typical-only view
+are estimates.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 55
+   :widths: 34 14 52
 
    * - Unit
      - Flops
-     - Basis
-   * - lanes (4)
-     - 2,150
-     - about 540 a lane, seven stages and the active parameters
-   * - merge (4)
-     - 7,050
-     - 16 entries of about 110 bits
-   * - banks (4)
-     - 1,150
-     - read capture and write data, 128 bits each
+     - Contents
+   * - merge buffers and banks (4)
+     - 11,652
+     - 2,913 a bank, of which 22 entries of 112 bits take 2,464. The rest are the ring state, the
+       registered word matches and the bank's read and sum registers.
+   * - lanes (3)
+     - 1,470
+     - 490 a lane, five stages and the active parameters
+   * - ``request_combine``
+     - 204
+     - three slots, each a bank, a word and four 14-bit sums
    * - ``patch_fetch``
-     - 1,100
-     - two 128-bit words from each table
+     - 1,084
+     - two 128-bit words from each table (the 112 unused patch bits removed), access read word
    * - ``map_tx``
-     - 1,550
+     - 1,555
      - FIFO of four beats, output and skid registers, 257 bits each
-   * - ``regs``, ``ego_rx``, sequencer, bridge core end
-     - 650
+   * - ``regs``, ``ego_rx``, sequencer, bridge, ``reset_sync``
+     - 635
      - shadows, counters, read-modify-write word, command and response
-   * - total ``clk``
-     - about 13,650
-     -
+   * - total
+     - 16,600
+     - 99,464 cells, 14,072 um\ :sup:`2` of standard cells
 
-These flop counts are estimates from the widths above. After scan replacement (SDFHx1, 0.36 um\ :sup:`2`)
-the flops alone take about 5,000 um\ :sup:`2`. The working figure for all standard cells is 7,000
-um\ :sup:`2`, an estimate that the first synthesis replaces. The flop count suggests the synthesized figure
-will be higher. Each extra four merge entries a bank add about 1,750 flops.
+Each further entry a bank adds about 480 flops. The eight SRAMs take 8 x 16.72 x 84 = 11,236
+um\ :sup:`2`. At the floorplan the standard cells take 14,300 um\ :sup:`2`, and at the starting
+utilization of 54%, counted over cells and SRAMs,
 
-The eight SRAMs take 8 x 16.72 x 84 = 11,236 um\ :sup:`2`. At the starting utilization of 54%, counted
-over cells and SRAMs,
+    core area = (14,300 + 11,236) / 0.54 = 47,289 um\ :sup:`2`,
 
-    core area = (7,000 + 11,236) / 0.54 = 33,770 um\ :sup:`2`.
-
-The die is 1.6 wide by 1 high with a 2.16 um margin around the core for the pins. This gives a core of about
-234 x 145 um and a die of about 238 x 149 um. At 9,000 um\ :sup:`2` of cells the die would grow to about
-251 x 157 um. The outline is fixed at RTL freeze from the synthesized area.
+which rounds to whole rows and sites as a core of 276.4 x 171.2 um (47,309 um\ :sup:`2`, 54.0%). The die is
+1.6 wide by 1 high with a 2.16 um margin around the core for the pins, 280.7 x 175.5 um (49,261
+um\ :sup:`2`). After scan replacement, placement and timing repair the utilization is 59%, with 108,733
+placed cells.
 
 Macro placement
 ---------------
@@ -757,47 +767,24 @@ Macro placement
 The SRAMs stand upright along the south edge, the four tables in the south-west and the four banks in
 the south-east. Each group is two facing pairs. In a pair one SRAM is mirrored so that both pin edges face
 a 14 um channel between them, and the two pairs of a group stand back to back. A group is 3 x 16.74 + 2 x
-14.04 + 16.72 = 95 um wide on the site grid, so the two groups take 190 um and leave about 44 um between
-them.
+14.04 + 16.72 = 95 um wide on the site grid, so the two groups take 190 um and leave 86 um between them.
 
-A bank channel holds the two banks' read capture and write data registers, about 580 flops or 210
-um\ :sup:`2` after scan replacement, with their saturating adders. The channel offers 14 x 84 = 1,176
-um\ :sup:`2`, so the logic fits at well under the core utilization and the 2 x 267 signal pins have room
-to escape. A table channel holds the fetch's two words of each table, about 510 flops.
-
-Above the SRAMs there are about 61 um of core height across the whole width. The lanes fill the middle,
-the merge buffers lie above the bank channels, ``map_tx`` lies on the east edge above the banks,
-``ego_rx`` on the west edge above the tables, and the bridge, ``regs`` and the sequencer along the north
-edge. Together with the channels and the gap between the groups, about 22,000 um\ :sup:`2` are open to
-standard cells, so the estimated 7,000 um\ :sup:`2` sit at about 32% local density.
+Above the SRAMs there are 87 um of core height across the whole width. The channels, the gap between the
+groups and the space above the SRAMs are open to standard cells, and no unit is fenced. Fences that held
+the bank registers in the bank channels made timing worse at the first placement (see the run record
+First placement), so they were not kept.
 
 Pins
 ----
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 38 10 40
-
-   * - Edge
-     - Ports
-     - Pins
-     - Room
-   * - north
-     - clocks, resets, AHB-Lite
-     - 101
-     - whole edge, about 2.3 um a pin
-   * - west
-     - ego-motion stream, chirp strobe
-     - 67
-     - above the tables, about 58 um
-   * - east
-     - map stream
-     - 259
-     - above the banks, about 58 um, 0.23 um a pin (about 4.7 M4 tracks)
-   * - south
-     - scan
-     - 50
-     - between the groups, about 39 um
+=====  ================================  ====  ===================================================
+edge   ports                             pins  room
+=====  ================================  ====  ===================================================
+north  clocks, resets, AHB-Lite          101   whole edge, about 2.8 um a pin
+west   ego-motion stream, chirp strobe   67    above the tables, 85 um
+east   map stream                        259   above the banks, 85 um, 0.33 um a pin (6.8 M4 tracks)
+south  scan                              50    between the groups, 82 um
+=====  ================================  ====  ===================================================
 
 Pins are kept off the stretches of edge that border an SRAM, so no port opens onto a macro. Horizontal pins
 use M4 and vertical pins use M5.
@@ -823,50 +810,91 @@ Timing budgets
 ==============
 
 * Stall. The period of 1,000 ps, less 30 ps of uncertainty and the 5% derate, less the clock gate's
-  enable setup and the delay from the leaf gate to its flops, must hold the request register, the word
-  compares of each lane request against each entry (64 per bank at 16 entries), the count of new words, its
-  compare with the free count, the OR of four banks and the fan-out to the gate enables. That leaves about
-  800 ps, of which the fan-out takes the largest share.
-* Lane arithmetic. Three 16 x 12 products, a three-input sum, the truncated 30 x 16 product split over
-  two stages and the path select fit in seven stages.
-* SRAM. Read data arrives about 240 ps after the edge and is registered first. Write data is formed in
-  the following cycle and must arrive 50 ps before the edge. The 50 ps hold on the SRAM inputs needs hold
-  buffers at FF.
+  enable setup and the delay from the leaf gate to its flops, must hold the registered word matches and
+  open bits, the new-word count of each bank against its registered free thresholds, the OR of four banks
+  and the fan-out to about 410 gate enables.
+* Merge entries. A merge adds 14 bits, with the upper half formed for both carries of the lower half.
+* Lane arithmetic. The products leave stage 2 as four carry-save words, which stage 3 adds with the
+  negation folded in. The bin-scaling product leaves stage 4 as a sum and a carry word, of which stage 5
+  needs only the carry into bit 28 and the top six bits.
+* SRAM. Read data arrives about 240 ps after the edge and is registered first, beside the entry's sums.
+  The write cycle holds only the saturating 32-bit adds, formed by bytes, and the write data must arrive
+  50 ps before the edge. The 50 ps hold on the SRAM inputs needs hold buffers at FF.
 * Ports. Port registers must lie within the port skew limit of the mean clock arrival (5% of the period
   or 30 ps), so they sit at the same gate depth as the bulk of the flops. ``map_tready`` arrives 400 ps
   after the edge and has 600 ps less setup to reach the skid select and the FIFO pop. ``ego_tready`` and
-  ``map_tvalid`` include one AND gate with the synchronized reset after their port registers.
+  ``map_tvalid`` include one AND gate with ``core_reset`` after their port registers.
+
+The placement run of commit ``0d1aa9b`` meets setup at SS with ideal clocks, with a worst slack of +109.7
+ps after repair and no SLVT cells. Its worst endpoints are in lane stage 2, a merge entry and the bank
+request register. Hold is not yet met there (see Open points).
 
 
 Verification
 ============
 
-The specification and a reference model come first. The model gives the expected map of each case, the
-bank-level cycle estimate and the merge-buffer sizing. The self-checking testbench is written from this
-note and *Road-clutter engine interface*, independently of the RTL. Its runs cover the
-sustained road-scene workload (which prints ``FIGURE chirp_cycles N`` and marks its idle and full-load
-windows), random scenes, merge and stall stress, map back-pressure, overruns, AHB accesses and errors,
-each reset alone in mid-traffic with an access in the first cycle after it, saturation through
-preloaded accumulators, and the range-window and Doppler-wrap corners.
+The reference model (*Models*) gives the expected map of each case, the cycle-level chirp length and the
+merge-buffer sizing (*Merge buffer sizing*). Its cycle model follows the RTL's latencies, and its road
+chirp equals the testbench's. The merge and bank pipeline is model-checked in Murphi at two lanes, two
+banks, two words a bank and two entries a buffer, so that one bank can stall while the other could take
+a request. The model, its broken variants and their results are in *Models*, section Murphi model.
 
-The merge and bank pipeline is model-checked in Murphi before its RTL is written, at two lanes, two
-banks, two words a bank and two entries a buffer, so that one bank can stall while the other could take a
-request. The model steps cycle by cycle through the frame and the stall and checks for lost or doubled
-updates, read-after-write order and deadlock under stall. It keeps sums modulo 4 and leaves out the lane
-arithmetic, the fetch, CLEAR and OUT. Its results and each counterexample, turned into a bench case, are
-added here when it has run.
+The self-checking testbench is written from this note and *Road-clutter engine interface*, independently
+of the RTL. Every run compares each map bin by bin with the testbench's own model, CHIRP_LENGTH and the
+counters with its own counts, and every AHB transfer with the protocol. The runs are these.
 
-Short scripts of the project cover the scan shift simulation through each chain, the four-state reset
-check, the idle-to-full power ratio, the share of flops behind gates, the SLVT share (at most 25% of
-cells), utilization, skew and insertion delay.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - Contents
+   * - ``test=workload``
+     - The road scene with its full-load and idle windows, the road scene at reflector range offsets +4
+       and +8, and the road rings seen by a sensor moving sideways, so that every ring spans all 32
+       Doppler bins. It prints ``FIGURE road_chirp_cycles``, ``r10_chirp_cycles``, ``s2_chirp_cycles``
+       and ``chirp_cycles``, the longest of the three.
+   * - ``test=random +seed=1``
+     - Random scenes with range, Doppler and amplitude corners, random map back-pressure, parameter
+       writes and ego beats near the strobe, table writes during chirps.
+   * - ``test=stress``
+     - Merge and stall patterns (one word for every request, new words of one bank beside merges into
+       another, a hot word among random words, random words of two banks) and accumulators preloaded
+       close to saturation.
+   * - ``test=backpressure``
+     - ``map_tready`` random, toggling and low across a strobe, overruns in LOAD, RUN and OUT and at the
+       last beat, the sticky overrun bit, the arm bit cleared during a chirp.
+   * - ``test=bus``
+     - Reset values, reserved bits, size, alignment and address errors, pipelined transfers, table and
+       accumulator access while idle, accumulator access during a chirp and against a strobe.
+   * - ``test=resets``
+     - Core resets in mid-chirp with accesses and strobes during the reset, in the first cycles after it
+       and during CLEAR, 2 ns core reset pulses around an arm write, fabric resets in mid-transfer each
+       followed at once by a write and a read.
+
+In the sign-off bench run on the RTL of commit ``0d1aa9b`` all six runs pass. The road chirp takes 2,582
+cycles (``bench_road_chirp_cycles``), the same at offsets +4 and +8, and the all-Doppler rings take
+2,587 (``bench_s2_chirp_cycles``). The stress chirps of that run with ``map_tready`` held high take 2,898
+to 5,887 cycles against about 2,580 without stalls, so the stall is exercised.
+
+Gate-level simulation from random and all-ones starts, the power of the sustained workload with its
+idle-to-full ratio, skew, insertion delay and port-register arrival are sign-off checks. None has run on
+this design yet, because the recorded runs end at placement. The scan shift simulation through each
+chain and the four-state reset check have not run either. The placement run uses no SLVT cells, against
+a limit of 25% of cells.
 
 
 Open points
 ===========
 
-* Merge-buffer depth. The sizing argument puts the need for rings that span all Doppler words at about
-  20 entries at four lanes, above the default of 16. The reference model's figure decides the default.
-* Cell area. The 7,000 um\ :sup:`2` estimate sets the outline until the first synthesis. The flop
-  estimate points higher.
-* Stall path. Its closure at 1.0 GHz is known only after the first clock tree. The fallback rule of the
-  Stall section is ready if it fails.
+* Size. The design has 99,464 synthesized and 108,733 placed cells, about twice the 50,000 of the
+  requirements. At the first synthesis four lanes with 16 entries gave 89,773 cells and three lanes with
+  20 entries 87,422 (run record First synthesis and the lane count). The merge buffers hold 11,652 of
+  the 16,600 flops, and fewer entries break the chirp budget on the all-Doppler ring scenes (see
+  Merge-buffer sizing).
+* Clock tree. Placement was timed with ideal clocks. The stall fan-out, the two gate levels and the port
+  register skew are judged only once the tree is built. 32 AHB input registers miss hold by up to 74.7
+  ps with ideal clocks, for the clock-tree stage to repair. The fallback stall rule is ready if the stall
+  path fails.
+* Ring scenes. The worst of the 18 all-Doppler ring scenes (3,223 cycles at 22 entries) is measured only
+  by the reference model. The testbench runs one such scene.

@@ -15,11 +15,11 @@ PARTIAL_BITS = 25
 
 # CHIRP TIMING
 # Cycle 1 is the cycle in which the strobe is at the chirp_start port.
-# The strobe register holds it in cycle 2, LOAD takes cycles 3 to 8 and
-# RUN deals the first patches at the end of cycle 9. With seven lane
-# register stages the first request sits in the bank request registers in
-# cycle 16. OUT starts the cycle after the drain is seen complete, and the
-# first beat reaches the port four cycles after that.
+# The strobe register holds it in cycle 2, LOAD takes cycles 3 to 6 and
+# RUN deals the first patches in cycle 7. With six register stages from the
+# lane input to the bank request registers the first request sits there in
+# cycle 13. OUT follows the drain, and the map's last beat leaves
+# OUT_LATENCY + 511 cycles after the drain is seen complete.
 STROBE_CYCLE = 1
 RUN_START = 7
 LANE_STAGES = 6

@@ -6,11 +6,11 @@ const
   WORDS: 2;
   ENTRIES: 2;
   MODULUS: 4;        -- sums are kept modulo 4, enough to see one lost or doubled merge of 1 or 2 requests
-  STALL_LIMIT: 2;
+  STALL_LIMIT: 3;
   WAIT_LIMIT: 4;
   FAULT: 0;          -- 1: a bank with room takes requests in a stall (R1), 2: merging in the write cycle (R2),
-                     -- 3: no merging into words in flight, 4: as 3, and an entry can be selected as it is allocated
-  OWNERSHIP: true;   -- check the ownership property
+                     -- 3: no merging into an entry in its read cycle, 4: as 3, and an entry can be selected as
+                     -- it is allocated, 5: merging in the cycle after the read, after the sums are taken
 
 type
   lane_index: 0..LANES-1;
@@ -23,8 +23,8 @@ type
   phase_count: 0..3;
   choice: 0..BANKS*WORDS;
 
-  -- READ is the cycle with the read address at the SRAM, CAPTURE the cycle after it,
-  -- WRITE the cycle in which the write data is formed and presented
+  -- READ is the cycle with the read address at the SRAM, CAPTURE the cycle after it, at whose end the
+  -- read data and the partial sum are registered, WRITE the cycle in which the write data is presented
   stage_type: enum { FREE, WAITING, READ, CAPTURE, WRITE };
 
   request: record
@@ -37,6 +37,7 @@ type
     stage: stage_type;
     word: word_index;
     partial: residue;
+    captured: residue;    -- partial sum registered by the bank at the end of CAPTURE
     stale: residue;       -- writes to the same word that landed after this entry's read
     wait: 0..WAIT_LIMIT;
   end;
@@ -72,7 +73,7 @@ end;
 
 function mergeable(s: stage_type): boolean;
 begin
-  return s = WAITING | ((s = READ | s = CAPTURE) & FAULT < 3) | (FAULT = 2 & s = WRITE);
+  return s = WAITING | (s = READ & FAULT != 3 & FAULT != 4) | (FAULT = 5 & s = CAPTURE) | (FAULT = 2 & s = WRITE);
 end;
 
 -- returns ENTRIES when the word has no entry that can merge
@@ -144,7 +145,7 @@ var n: entry_count;
 begin
   n := 0;
   for e: entry_index do
-    if bank[b].slot[e].stage = WAITING | bank[b].slot[e].stage = READ | bank[b].slot[e].stage = CAPTURE then
+    if bank[b].slot[e].stage = WAITING | bank[b].slot[e].stage = READ then
       if bank[b].slot[e].word = w then
         n := n + 1;
       end;
@@ -182,6 +183,7 @@ begin
   slot.stage := FREE;
   undefine slot.word;
   undefine slot.partial;
+  undefine slot.captured;
   undefine slot.stale;
   undefine slot.wait;
 end;
@@ -216,11 +218,11 @@ begin
       w := bank[b].slot[e].word;
       assert bank[b].slot[e].stale = 0 "read-after-write order";
       assert e = bank[b].head "entries free in allocation order";
-      bank[b].outstanding[w] := (bank[b].outstanding[w] + MODULUS - bank[b].slot[e].partial + bank[b].slot[e].stale) % MODULUS;
+      bank[b].outstanding[w] := (bank[b].outstanding[w] + MODULUS - bank[b].slot[e].captured + bank[b].slot[e].stale) % MODULUS;
       for f: entry_index do
         if f != e & bank[b].slot[f].stage = CAPTURE then
           if bank[b].slot[f].word = w then
-            bank[b].slot[f].stale := (bank[b].slot[f].stale + bank[b].slot[e].partial) % MODULUS;
+            bank[b].slot[f].stale := (bank[b].slot[f].stale + bank[b].slot[e].captured) % MODULUS;
           end;
         end;
       end;
@@ -236,6 +238,7 @@ begin
     switch bank[b].slot[e].stage
     case CAPTURE:
       bank[b].slot[e].stage := WRITE;
+      bank[b].slot[e].captured := bank[b].slot[e].partial;
     case READ:
       bank[b].slot[e].stage := CAPTURE;
     case WAITING:
@@ -259,6 +262,7 @@ begin
           bank[b].slot[tail].stage := WAITING;
           bank[b].slot[tail].word := v;
           bank[b].slot[tail].partial := amount[v] % MODULUS;
+          undefine bank[b].slot[tail].captured;
           bank[b].slot[tail].stale := 0;
           bank[b].slot[tail].wait := 0;
           bank[b].count := bank[b].count + 1;
@@ -354,7 +358,7 @@ end;
 -- PROPERTIES
 
 invariant "one entry per word that can merge"
-  !OWNERSHIP | forall b: bank_index do forall w: word_index do
+  forall b: bank_index do forall w: word_index do
     open_entries(b, w) <= 1
   endforall endforall;
 

@@ -6,43 +6,37 @@ MODEL_CFLAGS ?= -O2 -mcx16
 MODEL_TIMEOUT ?= 300
 
 # MURPHI RUNS
-# Each run sets FAULT, OWNERSHIP and STALL_LIMIT, and must end with the given exit status and message.
-MODEL_RUNS := good r1 r2 inflight inflight_data bypass_data
+# Each run sets FAULT and STALL_LIMIT, and must end with the given exit status and message.
+MODEL_RUNS := good r1 r2 inflight bypass late_merge
 
 model_fault_good := 0
-model_owner_good := true
 model_status_good := 0
 model_expect_good := No error found
 
 model_fault_r1 := 1
-model_owner_r1 := true
 model_stall_r1 := 6
 model_status_r1 := 1
 model_expect_r1 := invariant "no update lost or doubled" failed
 
 model_fault_r2 := 2
-model_owner_r2 := true
 model_stall_r2 := 6
 model_status_r2 := 1
 model_expect_r2 := invariant "no update lost or doubled" failed
 
 model_fault_inflight := 3
-model_owner_inflight := true
 model_stall_inflight := 6
-model_status_inflight := 1
-model_expect_inflight := invariant "one entry per word that can merge" failed
+model_status_inflight := 0
+model_expect_inflight := No error found
 
-model_fault_inflight_data := 3
-model_owner_inflight_data := false
-model_stall_inflight_data := 6
-model_status_inflight_data := 0
-model_expect_inflight_data := No error found
+model_fault_bypass := 4
+model_stall_bypass := 6
+model_status_bypass := 1
+model_expect_bypass := read-after-write order
 
-model_fault_bypass_data := 4
-model_owner_bypass_data := false
-model_stall_bypass_data := 6
-model_status_bypass_data := 1
-model_expect_bypass_data := read-after-write order
+model_fault_late_merge := 5
+model_stall_late_merge := 6
+model_status_late_merge := 1
+model_expect_late_merge := invariant "no update lost or doubled" failed
 
 .PHONY: model model-murphi model-sizing model-cases
 
@@ -52,10 +46,9 @@ $(MODEL_BUILD):
 	mkdir -p $@
 
 $(MODEL_BUILD)/merge_bank_%.m: model/merge_bank.m | $(MODEL_BUILD)
-	sed 's/^  FAULT: 0;/  FAULT: $(model_fault_$*);/; s/^  OWNERSHIP: true;/  OWNERSHIP: $(model_owner_$*);/; s/^  STALL_LIMIT: 2;/  STALL_LIMIT: $(or $(model_stall_$*),2);/' $< > $@
+	sed 's/^  FAULT: 0;/  FAULT: $(model_fault_$*);/; s/^  STALL_LIMIT: 3;/  STALL_LIMIT: $(or $(model_stall_$*),3);/' $< > $@
 	grep -q '^  FAULT: $(model_fault_$*);' $@
-	grep -q '^  OWNERSHIP: $(model_owner_$*);' $@
-	grep -q '^  STALL_LIMIT: $(or $(model_stall_$*),2);' $@
+	grep -q '^  STALL_LIMIT: $(or $(model_stall_$*),3);' $@
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	$(RUMUR) --quiet --output $@ $<
