@@ -33,6 +33,23 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256
 	  || { tail -20 $(BUILD)/place/place.log; exit 1; }
 	@cat $(BUILD)/place/reports/summary.txt
 
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha256
+	rm -f $(BUILD)/cts/$(DESIGN).odb $(BUILD)/cts/$(DESIGN).def $(BUILD)/cts/$(DESIGN).v
+	STAGE=cts $(LAYPNR) -threads $(THREADS) -exit flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 \
+	  || { tail -20 $(BUILD)/cts/cts.log; exit 1; }
+	@cat $(BUILD)/cts/reports/summary.txt $(BUILD)/cts/reports/clocks.txt
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
+	rm -f $(BUILD)/route/$(DESIGN).odb $(BUILD)/route/$(DESIGN).def $(BUILD)/route/$(DESIGN).v $(BUILD)/route/$(DESIGN).spef
+	STAGE=route $(LAYPNR) -threads $(THREADS) -exit flow/route.tcl > $(BUILD)/route/route.log 2>&1 \
+	  || { tail -20 $(BUILD)/route/route.log; exit 1; }
+	@cat $(BUILD)/route/reports/summary.txt $(BUILD)/route/reports/clocks.txt
+
+$(BUILD)/final/$(DESIGN).lef: $(BUILD)/final/inputs.sha256
+	rm -f $@
+	STAGE=final $(LAYPNR) -threads $(THREADS) -exit flow/final.tcl > $(BUILD)/final/lef.log 2>&1 \
+	  || { tail -20 $(BUILD)/final/lef.log; exit 1; }
+
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its working folder, so
 # it runs in the real folder with its inputs one level below.
