@@ -38,15 +38,38 @@ LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF*_ASAP7*
 
+# LAYOUT LIBRARIES
+# From the clock tree on, the layout stages time the slow and the fast corner,
+# and read copies of the sequential Liberty files whose clock gate arcs have no
+# conditions (flow/liberty_copy.tcl says why). The copies live in the build.
+LAYOUT_LIB_DIR := $(BUILD)/libs
+corner_libs = $(foreach vt,$(1),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(2)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(LAYOUT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib) \
+  $(LIB_DIR)/fakeram_256x128.lib
+SLOW_LAYOUT_LIBS := $(call corner_libs,$(VT) $(REPAIR_VT),SS)
+FAST_LAYOUT_LIBS := $(call corner_libs,$(VT) $(REPAIR_VT),FF)
+LAYOUT_LIB_COPIES := $(filter $(LAYOUT_LIB_DIR)/%,$(SLOW_LAYOUT_LIBS) $(FAST_LAYOUT_LIBS))
+
+# STREAMING
+GDS_TECHNOLOGY := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS_FILES := $(foreach vt,$(VT) $(REPAIR_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+# The kit ships no layout of the SRAM, so it stays a black box in the GDS.
+BLACK_BOXES := fakeram_256x128
+
 export DESIGN_TOP := $(DESIGN)
 export LANES RTL_FILES SDC_HELPER_DIR PLATFORM_DIR SLOW_LIBS LEF_FILES DONT_USE_CELLS
+export SLOW_LAYOUT_LIBS FAST_LAYOUT_LIBS
 export BUILD_DIR := $(BUILD)
 export SDC_FILE := $(SDC_FUNC)
 
 comma := ,
 space := $(empty) $(empty)
 
-.PHONY: all synth floorplan place equiv early check bench model ci signoff clean FORCE tools-present
+.PHONY: all synth floorplan place cts route final equiv early check bench model ci signoff clean FORCE tools-present
 all: place
 
 # INPUT CHECKSUMS
@@ -71,15 +94,47 @@ $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(DESIGN).v FORCE
 $(BUILD)/place/inputs.sha256: $(BUILD)/floorplan/$(DESIGN).odb FORCE
 	$(call checksums,THREADS=$(THREADS),$< $(SDC_FILES) $(PLACE_SCRIPTS))
 
+CTS_SCRIPTS := flow/common.tcl flow/settings.tcl flow/corners.tcl flow/cts.tcl flow/corner_report.tcl \
+  flow/clock_report.tcl
+ROUTE_SCRIPTS := flow/common.tcl flow/settings.tcl flow/corners.tcl flow/route.tcl flow/corner_report.tcl \
+  flow/clock_report.tcl
+FINAL_SCRIPTS := flow/common.tcl flow/settings.tcl flow/final.tcl flow/gds_merge.py
+
+$(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(DESIGN).odb $(LAYOUT_LIB_COPIES) FORCE
+	$(call checksums,THREADS=$(THREADS),$< $(SDC_FILES) $(CTS_SCRIPTS) $(LAYOUT_LIB_COPIES))
+
+$(BUILD)/route/inputs.sha256: $(BUILD)/cts/$(DESIGN).odb $(LAYOUT_LIB_COPIES) FORCE
+	$(call checksums,THREADS=$(THREADS),$< $(SDC_FILES) $(ROUTE_SCRIPTS) $(LAYOUT_LIB_COPIES))
+
+$(BUILD)/final/inputs.sha256: $(BUILD)/route/$(DESIGN).odb FORCE
+	$(call checksums,VT="$(VT) $(REPAIR_VT)",$< $(BUILD)/route/$(DESIGN).def $(FINAL_SCRIPTS))
+
 $(BUILD)/equiv/inputs.sha256: $(BUILD)/place/$(DESIGN).odb FORCE
 	$(call checksums,LANES=$(LANES) EQUIV_BUDGET=$(EQUIV_BUDGET),$< $(BUILD)/synth/$(DESIGN).v flow/equiv_netlist.tcl tools/flow.mk)
 
 include tools/flow.mk
 
+# LAYOUT LIBRARY COPIES
+$(LAYOUT_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib flow/liberty_copy.tcl
+	@mkdir -p $(@D)
+	tclsh flow/liberty_copy.tcl $< $@
+
+# GDS
+# The routed DEF is streamed with the kit's cell layouts as instances.
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha256
+	rm -f $@
+	GDS_TECHNOLOGY=$(GDS_TECHNOLOGY) GDS_LEF_FILES="$(LEF_FILES)" GDS_CELL_FILES="$(CELL_GDS_FILES)" \
+	  GDS_DEF=$(BUILD)/route/$(DESIGN).def GDS_TOP=$(DESIGN) GDS_OUTPUT=$@ GDS_BLACK_BOXES="$(BLACK_BOXES)" \
+	  klayout -zz -r flow/gds_merge.py > $(BUILD)/final/gds.log 2>&1 || { tail -5 $(BUILD)/final/gds.log; exit 1; }
+	@tail -1 $(BUILD)/final/gds.log
+
 # STAGES
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/floorplan/floorplan.png
 place: $(BUILD)/place/$(DESIGN).odb $(BUILD)/place/place.png
+cts: $(BUILD)/cts/$(DESIGN).odb
+route: $(BUILD)/route/$(DESIGN).odb $(BUILD)/route/route.png
+final: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).lef
 equiv: $(BUILD)/equiv/passed
 
 # PICTURES
@@ -94,6 +149,9 @@ $(BUILD)/floorplan/floorplan.png: $(BUILD)/floorplan/$(DESIGN).odb flow/picture.
 $(BUILD)/place/place.png: $(BUILD)/place/$(DESIGN).odb flow/picture.tcl
 	$(call picture,place)
 
+$(BUILD)/route/route.png: $(BUILD)/route/$(DESIGN).odb flow/picture.tcl
+	$(call picture,route)
+
 # CHECKS
 check: $(BUILD)/place/$(DESIGN).odb
 	openroad -no_splash -exit scripts/check_floorplan.tcl
@@ -103,10 +161,11 @@ early: $(BUILD)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/early
 
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
 
-signoff:
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/full
+# The whole sign-off run needs about 40 GB at this size, so it runs four jobs.
+signoff: final
+	signoff run signoff/$(DESIGN).toml -j 4 --out $(BUILD)/signoff/full
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after one has failed, so that a run shows every fault.
@@ -141,7 +200,8 @@ model:
 endif
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/equiv $(BUILD)/signoff
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final \
+	  $(BUILD)/libs $(BUILD)/equiv $(BUILD)/signoff
 
 FORCE:
 

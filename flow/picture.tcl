@@ -3,9 +3,12 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(PICTURE_DEF)
 
-# The floorplan shows the grid straps, the placement shows the cells alone.
+# The floorplan shows the grid straps, the placement the cells alone, and the
+# routed layout its signal layers.
 if {$::env(PICTURE_STAGE) eq "floorplan"} {
   set layers {M5 M6 M7}
+} elseif {$::env(PICTURE_STAGE) eq "route"} {
+  set layers {M2 M3 M4 M5 M6 M7}
 } else {
   set layers {}
 }
@@ -13,4 +16,8 @@ set options [list -display_option {Layers/* false}]
 foreach layer $layers {
   lappend options -display_option [list Layers/$layer true]
 }
-save_image -width 1600 {*}$options $::env(PICTURE_FILE)
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width {*}$options $::env(PICTURE_FILE)
