@@ -34,8 +34,11 @@ set sram_master_object [[ord::get_db] findMaster $sram_master]
 set sram_width [expr {double([$sram_master_object getWidth]) / $dbu}]
 set channel [expr {ceil($channel_width / $site_width) * $site_width}]
 set sram_step [expr {ceil($sram_width / $site_width) * $site_width}]
-set offsets [list 0.0 [expr {$sram_step + $channel}] [expr {2.0 * $sram_step + $channel}] \
-  [expr {3.0 * $sram_step + 2.0 * $channel}]]
+# Pairs that stand back to back keep one site apart, because the SRAM's M4 pin and
+# obstruction shapes reach its edge and would break spacing across a 0.02 um gap.
+set back_gap $site_width
+set offsets [list 0.0 [expr {$sram_step + $channel}] [expr {2.0 * $sram_step + $channel + $back_gap}] \
+  [expr {3.0 * $sram_step + 2.0 * $channel + $back_gap}]]
 set group_width [expr {[lindex $offsets end] + $sram_width}]
 set orientations {MY R0 MY R0}
 
