@@ -13,9 +13,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # TEST CONTROLS
 # The tester holds both scan controls high while it shifts, so every scan flop takes its
-# scan input, every clock gate is open and the reset synchronizer is bypassed.
+# scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
+
+# The tester also holds rst_n high while it shifts. Scan mode lets rst_n past the reset
+# synchronizer, so without this its path to ego_tready and map_tvalid would be timed
+# against the shift-mode output budget as if the reset moved during a shift.
+set_case_analysis 1 [get_ports rst_n]
 
 source [file join [file dirname [info script]] common.sdc]
 

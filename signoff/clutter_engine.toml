@@ -65,7 +65,7 @@ reason = "rst_n is asserted asynchronously and released through reset_sync"
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "scan_mode bypasses reset_sync, and the tester holds rst_n high while it shifts"
+reason = "in scan mode rst_n also asserts the core reset directly, past reset_sync, and the tester holds rst_n high while it shifts"
 
 # POWER
 [power]
