@@ -1,0 +1,31 @@
+Runs
+====
+
+Each row is a run that decided something. Setup figures are at SS (0.63 V, 100 C) with 5% derates and
+30 ps of setup uncertainty. Hold is at SS with ideal clocks before the tree, and at FF after it. Cells are
+the synthesized count, or the placed or routed count from placement on. Area is the standard-cell area
+without SRAM (11,236 um2 of SRAM in every run).
+
+====  ========  =================  ==================  ==========  ========  ==========  ========  =====  ========  ==========
+run   commit    LANES / ENTRIES    stage reached       WNS (ps)    TNS (ns)  hold (ps)   overflow  DRC    cells     area (um2)
+====  ========  =================  ==================  ==========  ========  ==========  ========  =====  ========  ==========
+01a   bdf5e81   4 / 16             synthesis           -151 (e)    -33.0     n/a         n/a       n/a    89,773    12,427
+01b   bdf5e81   3 / 20             synthesis           -106 (e)    -31.9     n/a         n/a       n/a    87,422    12,513
+02a   bdf5e81   3 / 20             placement           -107.8      -48.5     n/a         n/a       n/a    n/a       n/a
+02b   ef99497   3 / 20             placement, repair   +53.2       0         n/a         n/a       n/a    98,149    14,892
+03    0d1aa9b   3 / 22             placement, repair   +109.7      0         -74.7 (i)   n/a       n/a    108,733   16,446
+04    a9c4cfb   3 / 22             routed, GDS         +65.8       0         +7.2 (FF)   173       2      117,015   17,266
+====  ========  =================  ==================  ==========  ========  ==========  ========  =====  ========  ==========
+
+(e) synthesis's own estimate with a layout estimate and no repair. (i) ideal clocks, AHB inputs with a
+minimum input delay of 0 against 75 ps of hold uncertainty, left for the clock-tree stage.
+
+Records:
+
+- ``01-first-synthesis.rst``: cell counts at four and three lanes, the lane count, the free-count path.
+- ``02-first-placement.rst``: the first placement's failing paths and their fixes.
+- ``03-placement-after-rtl-fixes.rst``: placement of the fixed RTL, the trial netlist's result.
+- ``04-first-routed-pass.rst``: clock trees, routing, GDS and the first whole sign-off run.
+
+Pictures are the stage pictures of ``make place`` reduced with ImageMagick
+(``convert place.png -resize 640x -colors 16 PNG8:place-3.png``).
