@@ -66,3 +66,38 @@ Faults left in this pass
   lane area.
 - The clock-pin slew of 61.2 ps is at SS. The limit of 60 ps applies at the typical corner, which the
   sign-off run judges.
+
+Sign-off run
+------------
+
+The sign-off command ran on this layout (its synthesized netlist, routed DEF and GDS copied aside) with
+``signoff run ... -j 4``. Every check that finished passed but ``slack``, which missed only in the shift
+mode, on the path from ``rst_n`` through the reset synchronizer's scan form to ``map_tvalid``. Record 05
+holds ``rst_n`` high in the shift mode. The run's ``mutants``, ``goals``, ``faults`` and ``record`` checks
+had not finished when this record was written; the bench's mutants pass in CI on the same RTL.
+
+::
+
+    PASS  lvs          7 of 7 items passed, 536 s
+    PASS  rtl          7 of 7 items passed, 1003 s
+            note: not a full proof: 29 of 51207 compare points rest on 20000 random cycles
+    PASS  power        4 of 4 items passed, 3278 s
+    PASS  electrical   13 of 13 items passed, 3484 s
+    FAIL  slack        39 of 42 items passed, 3495 s
+            fail output_setup/shift/SS: -1.5641 ns (at least 0), rst_n to map_tvalid; 2 of 317 endpoints miss
+            fail output_setup/shift/TT: -1.4006 ns (at least 0), rst_n to map_tvalid; 2 of 317 endpoints miss
+            fail output_setup/shift/FF: -1.3101 ns (at least 0), rst_n to map_tvalid; 2 of 317 endpoints miss
+    PASS  ir           2 of 2 items passed, 4018 s
+            note: static, with ideal supplies: VDD over its 26 pin shapes on M7; VSS over its 26 pin shapes on M7
+    PASS  routing      6 of 6 items passed, 5933 s
+    PASS  gatesim      12 of 12 items passed, 6119 s
+    PASS  clocks       16 of 16 items passed, 6146 s
+    PASS  sdc          21 of 21 items passed, 6147 s
+    PASS  drc          3 of 3 items passed, 7034 s
+            note: the deck ran on 105 of the die's 522 windows; --seed draws others
+
+Also passed: lock, size, design, structure, placement, crossings, grid, equiv, bench, macros, coverage,
+parasitics, corners, exceptions and constrained. The static drop is 0.29% on VDD and 0.32% on VSS, fed at
+the block's M7 pins, against the 3% limit. In the func mode the routed setup slack at SS and hold slack at
+FF were +73.6 ps and +7.0 ps in a scoped run of the same command (slack, electrical and clocks), with clk
+skew 27.6 ps, port-register skew 16.6 ps and clock-pin slew 43.3 ps at the typical corner.
