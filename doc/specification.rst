@@ -764,30 +764,40 @@ placed cells.
 Macro placement
 ---------------
 
-The SRAMs stand upright along the south edge, the four tables in the south-west and the four banks in
-the south-east. Each group is two facing pairs. In a pair one SRAM is mirrored so that both pin edges face
-a 14 um channel between them, and the two pairs of a group stand back to back. A group is 3 x 16.74 + 2 x
-14.04 + 16.72 = 95 um wide on the site grid, so the two groups take 190 um and leave 86 um between them.
+The SRAMs stand upright in two columns at each side edge of the core, the four tables at the west edge
+and the four banks at the east edge, two SRAMs to a column. Every pin edge faces the middle of the die.
+The fakeram pins lie on the west edge in R0, so the tables are mirrored (MY) and the banks are not. The
+outer column's pin edge faces the back of the inner column across a 14 um channel, and the inner
+column's pin edge opens onto the middle. A group is 16.74 + 14.04 + 16.72 = 47.5 um wide on the site
+grid, so the two groups leave 181 um between them over the whole core height.
 
-Above the SRAMs there are 87 um of core height across the whole width. The channels, the gap between the
-groups and the space above the SRAMs are open to standard cells, and no unit is fenced. Fences that held
-the bank registers in the bank channels made timing worse at the first placement (see the run record
-First placement), so they were not kept.
+The lower SRAM of a column stands on the south edge of the core. The upper one stands 86.4 um higher, a
+multiple of both the row height (0.27 um) and the M4 pitch (0.048 um), which keeps its pins on the M4
+tracks. That leaves 2.4 um between the two and 0.8 um below the north edge of the core.
+
+Over an SRAM only M6 runs across, so every net from an outer column to the middle crosses the inner
+column on M6. The first layout had both groups along the south edge as two facing pairs each, which made
+the nets of all four SRAMs of a group cross the innermost one. Global routing then needed more M6
+tracks over it than the adjustment leaves, and the columns cut the edges over that capacity from 965 to
+121 (run record Columns of SRAMs).
+
+The channels and the middle are open to standard cells, and no unit is fenced. Fences that held the bank
+registers in the bank channels made timing worse at the first placement (see the run record First
+placement), so they were not kept.
 
 Pins
 ----
 
-=====  ================================  ====  ===================================================
-edge   ports                             pins  room
-=====  ================================  ====  ===================================================
-north  clocks, resets, AHB-Lite          101   whole edge, about 2.8 um a pin
-west   ego-motion stream, chirp strobe   67    above the tables, 85 um
-east   map stream                        259   above the banks, 85 um, 0.33 um a pin (6.8 M4 tracks)
-south  scan                              50    between the groups, 82 um
-=====  ================================  ====  ===================================================
+=====  ===================================================  ====  ======================================
+edge   ports                                                pins  room
+=====  ===================================================  ====  ======================================
+north  clocks, resets, AHB-Lite, ego-motion stream, strobe  168   177 um between the groups, 1.05 um a pin
+south  map stream, scan                                     309   177 um between the groups, 0.57 um a pin
+=====  ===================================================  ====  ======================================
 
-Pins are kept off the stretches of edge that border an SRAM, so no port opens onto a macro. Horizontal pins
-use M4 and vertical pins use M5.
+The SRAM columns take the west and east edges, so every port lies between the two groups, at least 2.16
+um clear of them, and no port opens onto a macro. Pins use M5 on both edges. The clock ports sit in the
+middle of the north edge, so the trees start equally far from the two groups.
 
 Power grid
 ----------

@@ -1,10 +1,9 @@
 # PIN REGIONS
-# West and east pins stay above the SRAMs, and scan pins stay in the gap
-# between the table and bank groups, so no port opens onto a macro.
+# The SRAM columns take the west and east edges, so every port lies on the
+# north or south edge between the two groups, where no port opens onto a macro.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set sram_top 0.0
 set tables_right 0.0
 set banks_left [expr {double([$die xMax]) / $dbu}]
 foreach inst [$block getInsts] {
@@ -12,7 +11,6 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  set sram_top [expr {max($sram_top, double([$box yMax]) / $dbu)}]
   if {[string match $table_pattern [$inst getName]]} {
     set tables_right [expr {max($tables_right, double([$box xMax]) / $dbu)}]
   } else {
@@ -20,14 +18,9 @@ foreach inst [$block getInsts] {
   }
 }
 set die_middle [expr {double([$die xMax]) / $dbu / 2.0}]
-set die_height [expr {double([$die yMax]) / $dbu}]
 set clearance [expr {2.0 * $macro_halo}]
-set side_span [format "%.2f-%.2f" [expr {$sram_top + $clearance}] [expr {$die_height - $clearance}]]
-set regions [dict create \
-  top "top:*" \
-  left "left:$side_span" \
-  right "right:$side_span" \
-  bottom [format "bottom:%.2f-%.2f" [expr {$tables_right + $clearance}] [expr {$banks_left - $clearance}]]]
+set middle_span [format "%.2f-%.2f" [expr {$tables_right + $clearance}] [expr {$banks_left - $clearance}]]
+set regions [dict create top "top:$middle_span" bottom "bottom:$middle_span"]
 
 # The clock ports sit in the middle of the north edge, so the trees start
 # equally far from the table group and the bank group.

@@ -91,11 +91,33 @@ proc first_stage {inst root depth} {
   return 0
 }
 
+# CLOCK GATES
+# The gate whose GCLK clocks a flop, or the clock port for a flop without one.
+proc clock_gate_of {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
 # CHAIN ORDER
-# Flops are walked in a serpentine over horizontal bands, and the walk of the
-# core clock is cut into chains of equal length, so each chain covers a compact
-# stretch of the die.
-proc serpentine {insts} {
+# Flops are walked in a serpentine over horizontal bands. The walk takes the
+# flops of one clock gate together, so that most neighbours in a chain sit on
+# one branch of the clock tree. Across branches the skew at the fast corner
+# exceeds the SI hold margin, and each such link needs hold buffers. The tree
+# builder still moves flops between gates that share an enable.
+proc serpentine_keys {insts} {
   global dbu scan_band_height
   set keyed {}
   foreach inst $insts {
@@ -104,8 +126,41 @@ proc serpentine {insts} {
     set along [expr {$band % 2 ? -$x : $x}]
     lappend keyed [list $band $along $inst]
   }
-  set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+  return $keyed
+}
+
+proc serpentine {insts} {
+  set ordered [lsort -integer -index 0 [lsort -integer -index 1 [serpentine_keys $insts]]]
   return [lmap item $ordered {lindex $item 2}]
+}
+
+proc gate_walk {insts} {
+  global dbu scan_band_height
+  set groups [dict create]
+  foreach inst $insts {
+    dict lappend groups [clock_gate_of [[$inst findITerm CLK] getNet]] $inst
+  }
+  set keyed {}
+  dict for {gate members} $groups {
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+    }
+    set x [expr {$x_sum / [llength $members]}]
+    set y [expr {$y_sum / [llength $members]}]
+    set band [expr {int($y / ($scan_band_height * $dbu))}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along $members]
+  }
+  set walk {}
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    set walk [concat $walk [serpentine [lindex $item 2]]]
+  }
+  puts [format "scan_clock_groups %d" [dict size $groups]]
+  return $walk
 }
 
 set chain_count [llength [get_ports $scan_in_prefix*]]
@@ -115,7 +170,7 @@ if {$chain_count != [llength [get_ports $scan_out_prefix*]]} {
 set other_roots [lsort [lsearch -all -inline -not -exact [dict keys $flops] $main_clock]]
 set main_chains [expr {$chain_count - [llength $other_roots]}]
 set chains {}
-set walk [serpentine [dict get $flops $main_clock]]
+set walk [gate_walk [dict get $flops $main_clock]]
 set total [llength $walk]
 for {set i 0} {$i < $main_chains} {incr i} {
   set first [expr {$i * $total / $main_chains}]
@@ -123,7 +178,7 @@ for {set i 0} {$i < $main_chains} {incr i} {
   lappend chains [list $main_clock [lrange $walk $first $last]]
 }
 foreach root $other_roots {
-  lappend chains [list $root [serpentine [dict get $flops $root]]]
+  lappend chains [list $root [gate_walk [dict get $flops $root]]]
 }
 
 # CHAIN ENDS

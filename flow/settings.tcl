@@ -16,10 +16,8 @@ set tap_distance 25.0
 
 # PINS
 set pin_sides {
-  top    {clk hclk rst_n hresetn ahb_*}
-  left   {ego_* chirp_*}
-  right  {map_*}
-  bottom {scan_*}
+  top    {clk hclk rst_n hresetn ahb_* ego_* chirp_*}
+  bottom {map_* scan_*}
 }
 set clock_ports {clk hclk}
 set clock_span 10.0
@@ -30,7 +28,7 @@ set pin_layer_vertical M5
 set sram_master fakeram_256x128
 set table_pattern *table*
 set bank_pattern *bank*
-set channel_width 14.0                  ;# between the pin edges of a facing pair
+set channel_width 14.0                  ;# from the outer column's pin edge to the inner column
 set macro_halo 1.08
 
 # POWER GRID

@@ -10,7 +10,11 @@ read_def $layout
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set core [$block getCoreArea]
+# The DEF gives the core only as the bounding box of its rows, which the SRAM
+# columns cut back, so the core is taken as the die less its margin.
+set margin [expr {round($core_margin * $dbu)}]
+set core [odb::new_Rect [expr {[$die xMin] + $margin}] [expr {[$die yMin] + $margin}] \
+  [expr {[$die xMax] - $margin}] [expr {[$die yMax] - $margin}]]
 set failures 0
 
 proc um {value} {
@@ -100,69 +104,52 @@ foreach sram $srams {
 verdict keepout $problems "[llength $cells] cells against [llength $srams] SRAM keep-outs of $macro_halo um"
 
 # MACROS
-# The SRAMs stand upright on the south edge, tables west of banks, and each pin
-# edge faces the pin edge of its partner across the channel.
+# The SRAMs stand upright in two columns at each side edge, tables west and
+# banks east, every pin edge faces the middle of the die, and the outer
+# column's pins face the back of the inner column across the channel.
 set problems {}
 if {[llength $srams] != 8} {
   lappend problems "[llength $srams] SRAMs, not 8"
 }
-set tables_east 0
-set banks_west [$die xMax]
-set pin_edges {}
+set channel [expr {round($channel_width * $dbu)}]
+set slack [expr {round(2 * $site_width * $dbu)}]
+set spans {}
 foreach sram $srams {
   set name [$sram getName]
   set box [$sram getBBox]
   set orientation [$sram getOrient]
-  if {$orientation ni {R0 MY}} {
-    lappend problems "$name is $orientation, not upright"
-    continue
-  }
-  if {[$box yMin] != [$core yMin]} {
-    lappend problems "$name does not stand on the south edge of the core"
-  }
+  lappend spans [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
   if {[string match $table_pattern $name]} {
-    set tables_east [expr {max($tables_east, [$box xMax])}]
+    set edge [$core xMin]
+    set wanted MY
+    set outer_gap [expr {[$box xMin] - $edge}]
   } elseif {[string match $bank_pattern $name]} {
-    set banks_west [expr {min($banks_west, [$box xMin])}]
+    set edge [$core xMax]
+    set wanted R0
+    set outer_gap [expr {$edge - [$box xMax]}]
   } else {
     lappend problems "$name is neither table nor bank"
+    continue
   }
-  if {$orientation eq "R0"} {
-    lappend pin_edges [list $name [$box xMin] west]
-  } else {
-    lappend pin_edges [list $name [$box xMax] east]
+  if {$orientation ne $wanted} {
+    lappend problems "$name is $orientation, not $wanted with its pins towards the middle"
+    continue
   }
-}
-if {$tables_east > $banks_west} {
-  lappend problems "tables reach east of the banks"
-}
-set channel [expr {round($channel_width * $dbu)}]
-set slack [expr {round(2 * $site_width * $dbu)}]
-foreach edge $pin_edges {
-  lassign $edge name x facing
-  set partner ""
-  foreach other $pin_edges {
-    lassign $other other_name other_x other_facing
-    set gap [expr {$facing eq "west" ? $x - $other_x : $other_x - $x}]
-    if {$other_facing ne $facing && $gap >= $channel && $gap <= $channel + $slack} {
-      set partner $other_name
-    }
+  set column_step [expr {[$box xMax] - [$box xMin] + $channel}]
+  set at_edge [expr {$outer_gap >= 0 && $outer_gap < round($site_width * $dbu)}]
+  if {!$at_edge && ($outer_gap < $column_step || $outer_gap > $column_step + $slack)} {
+    lappend problems "$name stands neither at the core edge nor one channel inside the outer column"
   }
-  if {$partner eq ""} {
-    lappend problems "the pins of $name face no partner across a $channel_width um channel"
+  if {[$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+    lappend problems "$name leaves the core"
   }
 }
 verdict macros $problems "[llength $srams] SRAMs"
 
 # PIN SIDES
+# No pin may open onto an SRAM: its position along the edge must miss the
+# span of every SRAM along that edge.
 set problems {}
-set sram_top [$core yMin]
-set spans {}
-foreach sram $srams {
-  set box [$sram getBBox]
-  set sram_top [expr {max($sram_top, [$box yMax])}]
-  lappend spans [list [$box xMin] [$box xMax]]
-}
 set sides [dict create]
 foreach {side patterns} $pin_sides {
   foreach pattern $patterns {
@@ -200,13 +187,18 @@ foreach bterm [$block getBTerms] {
     right [expr {[$box xMax] == [$die xMax]}]]
   if {![dict get $at $wanted]} {
     lappend problems "$name is not on the $wanted edge"
-  } elseif {$wanted in {left right} && [$box yMin] < $sram_top} {
-    lappend problems "$name opens beside an SRAM"
-  } elseif {$wanted eq "bottom"} {
-    foreach span $spans {
-      if {[$box xMax] > [lindex $span 0] && [$box xMin] < [lindex $span 1]} {
-        lappend problems "$name opens below an SRAM"
-      }
+    continue
+  }
+  foreach span $spans {
+    lassign $span left right lower upper
+    if {$wanted in {top bottom}} {
+      set facing [expr {[$box xMax] > $left && [$box xMin] < $right}]
+    } else {
+      set facing [expr {[$box yMax] > $lower && [$box yMin] < $upper}]
+    }
+    if {$facing} {
+      lappend problems "$name opens onto an SRAM"
+      break
     }
   }
 }
