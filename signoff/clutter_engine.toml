@@ -61,12 +61,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asserted asynchronously and released through reset_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in scan mode rst_n also asserts the core reset directly, past reset_sync, and the tester holds rst_n high while it shifts"
-
 # POWER
 [power]
 workload = "test=workload"
