@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $::env(BUILD_DIR)/place/$top.odb
+read_db $::env(BUILD_DIR)/$::env(STAGE)/$top.odb
 
 # SCAN OUTPUTS
 # The reference has no scan outputs, so the netlist for the proof loses them too.
