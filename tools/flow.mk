@@ -53,7 +53,6 @@ $(BUILD)/final/$(DESIGN).lef: $(BUILD)/final/inputs.sha256
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its working folder, so
 # it runs in the real folder with its inputs one level below.
-EQUIV_DIR = $(realpath $(BUILD))/equiv
 EQUIV_LIBS = $(SLOW_LIBS)
 
 $(BUILD)/equiv/passed: $(BUILD)/equiv/inputs.sha256
@@ -84,7 +83,38 @@ $(BUILD)/equiv/passed: $(BUILD)/equiv/inputs.sha256
 	  echo "budget_wall_s: $(EQUIV_BUDGET)"; \
 	  echo "report_json: report.json"; \
 	  echo "log_file: equiv.log"; } > $(BUILD)/equiv/job.yaml
-	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	cd $(realpath $(BUILD))/equiv && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	  tail -5 run.log; test $$status -eq 0
+	touch $@
+
+# The routed netlist is proved against the placed one, which the proof above ties
+# to the RTL. The tree builder moves flops between clock gates that share their
+# enable and clock, and the latch of a gate holds no defined value at power-up,
+# so the two are compared once a few clock ticks have passed (mode settled).
+$(BUILD)/equiv_route/passed: $(BUILD)/equiv_route/inputs.sha256 $(BUILD)/equiv/passed
+	rm -rf $(BUILD)/equiv_route/inputs $(BUILD)/equiv_route/passed
+	mkdir -p $(BUILD)/equiv_route/inputs
+	cp $(BUILD)/equiv/inputs/netlist.v $(BUILD)/equiv_route/inputs/placed.v
+	cp $(BUILD)/equiv/inputs/reference.v.boxes $(BUILD)/equiv_route/inputs/reference.v.boxes
+	STAGE=route EQUIV_NETLIST=$(BUILD)/equiv_route/inputs/routed.v \
+	  $(LAYPNR) -threads $(THREADS) -exit flow/equiv_netlist.tcl > $(BUILD)/equiv_route/netlist.log 2>&1 \
+	  || { tail -20 $(BUILD)/equiv_route/netlist.log; exit 1; }
+	{ echo "# written by tools/flow.mk"; \
+	  echo "input_paths:"; \
+	  echo "  - ['inputs/placed.v', 'inputs/reference.v.boxes']"; \
+	  echo "  - ['inputs/routed.v', 'inputs/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN)'"; \
+	  echo "verilog_design2_top: '$(DESIGN)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]"; \
+	  echo "mode: settled"; \
+	  echo "clock: [clk, hclk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: equiv.log"; } > $(BUILD)/equiv_route/job.yaml
+	cd $(realpath $(BUILD))/equiv_route && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 	  tail -5 run.log; test $$status -eq 0
 	touch $@
 
