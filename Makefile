@@ -69,7 +69,7 @@ export SDC_FILE := $(SDC_FUNC)
 comma := ,
 space := $(empty) $(empty)
 
-.PHONY: all synth floorplan place cts route final equiv early check bench model ci signoff clean FORCE tools-present
+.PHONY: all synth floorplan place cts route final equiv equiv-route early check bench model ci signoff clean FORCE tools-present
 all: place
 
 # INPUT CHECKSUMS
@@ -112,7 +112,11 @@ $(BUILD)/final/inputs.sha256: $(BUILD)/route/$(DESIGN).odb FORCE
 $(BUILD)/equiv/inputs.sha256: $(BUILD)/place/$(DESIGN).odb FORCE
 	$(call checksums,LANES=$(LANES) EQUIV_BUDGET=$(EQUIV_BUDGET),$< $(BUILD)/synth/$(DESIGN).v flow/equiv_netlist.tcl tools/flow.mk)
 
+$(BUILD)/equiv_route/inputs.sha256: $(BUILD)/route/$(DESIGN).odb FORCE
+	$(call checksums,LANES=$(LANES) EQUIV_BUDGET=$(EQUIV_BUDGET),$< $(BUILD)/synth/$(DESIGN).v flow/equiv_netlist.tcl tools/flow.mk)
+
 include tools/flow.mk
+include tools/netsim.mk
 
 # LAYOUT LIBRARY COPIES
 $(LAYOUT_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib flow/liberty_copy.tcl
@@ -136,6 +140,7 @@ cts: $(BUILD)/cts/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb $(BUILD)/route/route.png
 final: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).lef
 equiv: $(BUILD)/equiv/passed
+equiv-route: $(BUILD)/equiv_route/passed
 
 # PICTURES
 define picture
@@ -161,11 +166,20 @@ early: $(BUILD)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/early
 
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
 # The whole sign-off run needs about 40 GB at this size, so it runs four jobs.
+# The project's own checks of the routed layout follow it, and every one runs
+# even after a failure.
+ROUTED_CHECKS := equiv-route scan-shift test-scan-shift reset-state test-reset-state
+
 signoff: final
-	signoff run signoff/$(DESIGN).toml -j 4 --out $(BUILD)/signoff/full
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j 4 --out $(BUILD)/signoff/full || status=1; \
+	for check in $(ROUTED_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after one has failed, so that a run shows every fault.
