@@ -171,7 +171,7 @@ bench:
 # The whole sign-off run needs about 40 GB at this size, so it runs four jobs.
 # The project's own checks of the routed layout follow it, and every one runs
 # even after a failure.
-ROUTED_CHECKS := equiv-route scan-shift test-scan-shift reset-state test-reset-state
+ROUTED_CHECKS := equiv-route scan-shift test-scan-shift reset-state test-reset-state figures test-figures
 
 signoff: final
 	@status=0; \
@@ -215,8 +215,12 @@ endif
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final \
-	  $(BUILD)/libs $(BUILD)/equiv $(BUILD)/signoff
+	  $(BUILD)/libs $(BUILD)/equiv $(BUILD)/equiv_route $(BUILD)/netsim $(BUILD)/figures $(BUILD)/signoff
 
 FORCE:
 
 .DELETE_ON_ERROR:
+
+# FIGURES OF THE ROUTED LAYOUT
+# The include reads the kit and testbench settings above.
+include tools/figures.mk
