@@ -106,8 +106,8 @@ on the RTL of commit ``0d1aa9b``. The Murphi runs are those of *Models*, section
        before the mean at SS, beyond the port skew limit.
      - minor
      - Port registers sit behind a leaf gate of the same cell and depth under an always-enabled root gate.
-     - planned: port-register skew from the clock-tree stage and the sign-off clock check. The placement
-       run of commit ``0d1aa9b`` used ideal clocks.
+     - Sign-off clock check of run 06: port registers within 12.9 ps of the ``clk`` mean at SS (3.5 ps for
+       ``hclk``), and ``make figures`` (10.0 ps from the register mean at SS).
    * - R12
      - One table read gives eight patches, which a one-word fetch deals as 3 + 3 + 2 or 5 + 3, so RUN took
        2,304 cycles at three lanes and 1,536 at five.

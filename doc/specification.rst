@@ -683,10 +683,12 @@ stages stay close to their flops.
 Scan
 ====
 
-Flops are replaced by scan flops (SDFH) after the floorplan and stitched by location after global
-placement. The RTL declares the scan ports and ties ``scan_out`` low. Each chain shifts on one clock.
+Flops are replaced by scan flops (SDFH) after the floorplan and stitched after global placement. The RTL
+declares the scan ports and ties ``scan_out`` low. Each chain shifts on one clock. The walk takes the
+flops of one clock gate together, in a serpentine by location, and orders the gates by their centre, so
+that few links join branches of the tree whose skew at FF exceeds the SI hold margin.
 
-* ``SCAN_CHAINS`` is 24. The placement run of commit ``0d1aa9b`` stitched 16,598 scan flops into 23
+* ``SCAN_CHAINS`` is 24. The placement run of commit ``668c048`` stitched 16,598 scan flops into 23
   ``clk`` chains of 716 or 717 flops and one ``hclk`` chain of 109 flops, which runs from ``scan_in[23]``
   to ``scan_out[23]``. One load shifts in 3.6 us at 200 MHz.
 * The two ``reset_sync`` flops have an asynchronous set and are not scanned.
@@ -758,8 +760,9 @@ utilization of 54%, counted over cells and SRAMs,
 
 which rounds to whole rows and sites as a core of 276.4 x 171.2 um (47,309 um\ :sup:`2`, 54.0%). The die is
 1.6 wide by 1 high with a 2.16 um margin around the core for the pins, 280.7 x 175.5 um (49,261
-um\ :sup:`2`). After scan replacement, placement and timing repair the utilization is 59%, with 108,733
-placed cells.
+um\ :sup:`2`). After scan replacement, placement and timing repair the utilization is 58%, with 107,980
+placed cells, and after the clock trees, hold repair and routing 59.5%, with 112,679 cells (run record
+Columns of SRAMs).
 
 Macro placement
 ---------------
@@ -835,9 +838,10 @@ Timing budgets
   after the edge and has 600 ps less setup to reach the skid select and the FIFO pop. ``ego_tready`` and
   ``map_tvalid`` include one AND gate with ``core_reset`` after their port registers.
 
-The placement run of commit ``0d1aa9b`` meets setup at SS with ideal clocks, with a worst slack of +109.7
-ps after repair and no SLVT cells. Its worst endpoints are in lane stage 2, a merge entry and the bank
-request register. Hold is not yet met there (see Open points).
+The routed layout of run 06 (commit ``668c048``) meets setup with +87.4 ps at SS and hold with +8.2 ps at
+FF in the sign-off command's functional mode, with no SLVT cells. Its worst setup path runs from lane
+stage 1 into lane stage 2. The port registers lie within 12.9 ps of the mean arrival of ``clk`` at SS
+(run record Columns of SRAMs).
 
 
 Verification
@@ -897,14 +901,10 @@ a limit of 25% of cells.
 Open points
 ===========
 
-* Size. The design has 99,464 synthesized and 108,733 placed cells, about twice the 50,000 of the
+* Size. The design has 99,464 synthesized and 112,679 routed cells, about twice the 50,000 of the
   requirements. At the first synthesis four lanes with 16 entries gave 89,773 cells and three lanes with
   20 entries 87,422 (run record First synthesis and the lane count). The merge buffers hold 11,652 of
   the 16,600 flops, and fewer entries break the chirp budget on the all-Doppler ring scenes (see
   Merge-buffer sizing).
-* Clock tree. Placement was timed with ideal clocks. The stall fan-out, the two gate levels and the port
-  register skew are judged only once the tree is built. 32 AHB input registers miss hold by up to 74.7
-  ps with ideal clocks, for the clock-tree stage to repair. The fallback stall rule is ready if the stall
-  path fails.
 * Ring scenes. The worst of the 18 all-Doppler ring scenes (3,223 cycles at 22 entries) is measured only
   by the reference model. The testbench runs one such scene.

@@ -16,10 +16,11 @@ run   commit    LANES / ENTRIES    stage reached       WNS (ps)    TNS (ns)  hol
 03    0d1aa9b   3 / 22             placement, repair   +109.7      0         -74.7 (i)   n/a       n/a    108,733   16,446
 04    a9c4cfb   3 / 22             routed, GDS         +65.8       0         +7.2 (FF)   173       2      117,015   17,266
 05    ef3d620   3 / 22             routed, GDS         +61.2       0         +4.9 (FF)   965       0      117,846   17,321
+06    668c048   3 / 22             routed, GDS         +79.3       0         +8.4 (FF)   121       0      112,679   16,903
 ====  ========  =================  ==================  ==========  ========  ==========  ========  =====  ========  ==========
 
-(e) synthesis's own estimate with a layout estimate and no repair. Runs 04 and 05 give the flow's own
-timer; run 04's sign-off figures are in its record. (i) ideal clocks, AHB inputs with a
+(e) synthesis's own estimate with a layout estimate and no repair. Runs 04 to 06 give the flow's own
+timer; the sign-off figures of runs 04 and 06 are in their records. (i) ideal clocks, AHB inputs with a
 minimum input delay of 0 against 75 ps of hold uncertainty, left for the clock-tree stage.
 
 Records:
@@ -29,6 +30,8 @@ Records:
 - ``03-placement-after-rtl-fixes.rst``: placement of the fixed RTL, the trial netlist's result.
 - ``04-first-routed-pass.rst``: clock trees, routing, GDS and the first whole sign-off run.
 - ``05-sram-gap-and-shift-reset.rst``: the SRAM gap and the shift-mode reset, routed again.
+- ``06-sram-columns.rst``: SRAM columns and the scan order by clock gate, the whole sign-off run, the
+  project's own checks and the RTL freeze.
 
 Pictures are the stage pictures of ``make place`` reduced with ImageMagick
 (``convert place.png -resize 640x -colors 16 PNG8:place-3.png``).
