@@ -61,9 +61,9 @@ on the RTL of commit ``0d1aa9b``. The Murphi runs are those of *Models*, section
        passed its word.
      - serious
      - Every clock gate is forced open while its domain's reset is asserted.
-     - Bench run ``test=resets`` (core resets 700 and 2,200 cycles into a chirp, then exact chirps). In
-       part, because the gate-level simulation from random and all-ones starts and the four-state reset
-       check have not run.
+     - Bench run ``test=resets`` (core resets 700 and 2,200 cycles into a chirp, then exact chirps), the
+       sign-off command's runs of the bench on the routed netlist from random and all-ones starts, and
+       the four-state reset simulation of the routed netlist (run 06).
    * - R6
      - AHB may start a transfer on the edge after ``hresetn`` rises. A bridge held in reset two edges
        longer by a synchronizer answered that transfer OKAY without doing it.

@@ -891,11 +891,18 @@ cycles (``bench_road_chirp_cycles``), the same at offsets +4 and +8, and the all
 2,587 (``bench_s2_chirp_cycles``). The stress chirps of that run with ``map_tready`` held high take 2,898
 to 5,887 cycles against about 2,580 without stalls, so the stall is exercised.
 
-Gate-level simulation from random and all-ones starts, the power of the sustained workload with its
-idle-to-full ratio, skew, insertion delay and port-register arrival are sign-off checks. None has run on
-this design yet, because the recorded runs end at placement. The scan shift simulation through each
-chain and the four-state reset check have not run either. The placement run uses no SLVT cells, against
-a limit of 25% of cells.
+On the routed layout of run 06, the sign-off command ran every bench run on the synthesized and the
+routed netlist from three random starts and from all ones, and all passed. Its power check and clock
+check judge the workload's power, clock-pin slew and port-register arrival. The project's own scripts
+add the rest (run record Columns of SRAMs):
+
+* the scan shift simulation of the routed netlist, which shifts its own pattern through all 24 chains
+  and compares every bit at ``scan_out``;
+* the four-state reset simulation, in which the six control outputs are known from the second cycle
+  after both resets;
+* the idle-to-full ratio of standard-cell power at TT, 8.1%, from simulated activity of the routed
+  netlist in the workload's two windows, and 99.8% of flops behind clock gates;
+* the SLVT share (none), the insertion delay and spread of each clock, and the utilization.
 
 
 Open points
