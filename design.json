@@ -61,6 +61,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=stress",
+      "+test=hot",
       "+test=backpressure",
       "+test=bus",
       "+test=resets"

@@ -6,7 +6,7 @@ The architecture plan was reviewed before any design work (R1 to R12). The desig
 after the bridge handshake and the merge-buffer depth changed (S1 and S2), and S3 was found while the
 bridge was specified. Each row gives the failing case, its severity, the fix and what covers it. A test
 is named once it exists, and until then the last column says what is planned. The bench runs are those
-of *Road-clutter engine specification*, section Verification, and all six pass in the sign-off bench run
+of *Road-clutter engine specification*, section Verification, and all seven pass in the sign-off bench run
 on the RTL of commit ``0d1aa9b``. The Murphi runs are those of *Models*, section Murphi model.
 
 .. list-table::

@@ -875,6 +875,11 @@ counters with its own counts, and every AHB transfer with the protocol. The runs
      - Merge and stall patterns (one word for every request, new words of one bank beside merges into
        another, a hot word among random words, random words of two banks) and accumulators preloaded
        close to saturation.
+   * - ``test=hot``
+     - Full-amplitude patches of one word of bank 1 whose bounce paths land on the same word, dealt after
+       enough new words of that bank to fill its merge buffer, so that the hot entry stays open as long
+       as any entry can. The hot word then takes entry after entry over stale copies of itself. Three
+       more chirps move the bounce paths to the other banks and bins.
    * - ``test=backpressure``
      - ``map_tready`` random, toggling and low across a strobe, overruns in LOAD, RUN and OUT and at the
        last beat, the sticky overrun bit, the arm bit cleared during a chirp.
@@ -889,7 +894,14 @@ counters with its own counts, and every AHB transfer with the protocol. The runs
 In the sign-off bench run on the RTL of commit ``0d1aa9b`` all six runs pass. The road chirp takes 2,582
 cycles (``bench_road_chirp_cycles``), the same at offsets +4 and +8, and the all-Doppler rings take
 2,587 (``bench_s2_chirp_cycles``). The stress chirps of that run with ``map_tready`` held high take 2,898
-to 5,887 cycles against about 2,580 without stalls, so the stall is exercised.
+to 5,887 cycles against about 2,580 without stalls, so the stall is exercised. On the same RTL
+``test=hot`` passes as well, and it is the only run that catches a lost carry in one merge entry of bank 1.
+
+An entry merges from the cycle that allocates it to the cycle in which its read address is at the SRAM.
+At most 20 entries can wait ahead of it and the bank selects two in every frame, so that span is at most
+42 cycles, and the hot run is built to reach it. One bin of an entry therefore collects at most
+42 x 12,285 = 515,970, below 2\ :sup:`19`, and bits 5 to 10 of its high part stay zero. A fault that
+only clears one of these bits cannot reach the map, and no run can find it.
 
 On the routed layout of run 06, the sign-off command ran every bench run on the synthesized and the
 routed netlist from three random starts and from all ones, and all passed. Its power check and clock
