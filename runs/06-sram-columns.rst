@@ -94,7 +94,16 @@ nothing failed any more::
 
 Also passed: lock, design, size, structure, placement, bench, equiv, coverage, crossings, lvs, grid,
 macros, parasitics, corners, exceptions, constrained and sdc. Commit ``a25aae5`` removes the two rows and
-commits ``runs/signoff.csv``.
+commits ``runs/signoff.csv``. A second whole run of the same layout with that commit's configuration
+(``-j 5``, 100 minutes, from a clean copy of the commit) passed::
+
+    PASS  slack        39 of 39 items passed, 2282 s
+    PASS  gatesim      12 of 12 items passed, 4978 s
+    PASS  drc          3 of 3 items passed, 5849 s
+    PASS  mutants      2 of 2 items passed, 6001 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS clutter_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 =========================================  ====================================================
 figure (sign-off)                          value
@@ -112,9 +121,22 @@ mutants                                    29 of 30 and 19 of 20 caught
 coverage                                   99.4% lines, 99.3% branches
 =========================================  ====================================================
 
-The two surviving mutants are both in bank 1's merge buffer: ``allocate[11]`` held at 1 in the carry of
-an allocated entry (a spurious carry from the stale low part), and bit 5 of one entry's upper sum held at
-0. Both need partial sums larger than the present bench runs build.
+Two mutants survived, both in bank 1's merge buffer. Mutant 16 holds ``allocate[11]`` at 1 in
+``!allocate[e]``, so entry 11 loses every carry of its low part; no run merged enough into one entry for
+the low part to carry. The bench run ``test=hot`` (commit ``1aa18ad``) fills the merge ring of bank 1 and
+then deals full-amplitude patches of one word, and catches it in its first chirp. Mutant 96 holds bit 5
+of one entry's upper sum at 0. An entry merges for at most 42 cycles, so one bin collects at most 42 x
+12,285 = 515,970, below 2\ :sup:`19`, and no input can reach it. A scoped run on commit ``389497b``
+(``--only lock,design,bench,mutants,coverage,gatesim -j 4``) gave::
+
+    PASS  coverage     3 of 3 items passed, 307 s
+    PASS  bench        11 of 11 items passed, 316 s
+            note: the runs took 44 s in all; over 40 s makes gatesim and mutants slow
+    PASS  gatesim      14 of 14 items passed, 3315 s
+    PASS  mutants      2 of 2 items passed, 3561 s
+            note: survivor 96 (control): rtl/merge.sv:236: gen_bank[1].u_merge.entry_high[940] stuck at 0
+
+that is 30 of 30 and 19 of 20 mutants caught.
 
 Project's own checks
 --------------------
