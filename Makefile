@@ -83,7 +83,8 @@ endef
 
 FLOOR_SCRIPTS := flow/common.tcl flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
   flow/scan_swap.tcl
-PLACE_SCRIPTS := flow/common.tcl flow/settings.tcl flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl flow/report.tcl
+PLACE_SCRIPTS := flow/common.tcl flow/settings.tcl flow/place.tcl flow/pins.tcl flow/scan_chains.tcl flow/scan_stitch.tcl \
+  flow/report.tcl
 
 $(BUILD)/synth/inputs.sha256: FORCE
 	$(call checksums,LANES=$(LANES) VT="$(VT)" THREADS=$(THREADS),$(RTL_FILES) $(SDC_FILES) tools/synth.tcl)
@@ -94,8 +95,8 @@ $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(DESIGN).v FORCE
 $(BUILD)/place/inputs.sha256: $(BUILD)/floorplan/$(DESIGN).odb FORCE
 	$(call checksums,THREADS=$(THREADS),$< $(SDC_FILES) $(PLACE_SCRIPTS))
 
-CTS_SCRIPTS := flow/common.tcl flow/settings.tcl flow/corners.tcl flow/cts.tcl flow/corner_report.tcl \
-  flow/clock_report.tcl
+CTS_SCRIPTS := flow/common.tcl flow/settings.tcl flow/corners.tcl flow/cts.tcl flow/scan_chains.tcl flow/scan_restitch.tcl \
+  flow/corner_report.tcl flow/clock_report.tcl
 ROUTE_SCRIPTS := flow/common.tcl flow/settings.tcl flow/corners.tcl flow/route.tcl flow/corner_report.tcl \
   flow/clock_report.tcl
 FINAL_SCRIPTS := flow/common.tcl flow/settings.tcl flow/final.tcl flow/gds_merge.py

@@ -190,6 +190,9 @@ set clock_slew 60.0                     ;# ps at the slow corner, under the typi
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_skew -max_slew $clock_slew -no_gate_clones
 
+# SCAN CHAINS BY CLOCK LEAF
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # CONSTRAINTS ON THE BUILT TREE
 # Port delays now count from the register nearest the mean clock arrival.
 set ::clock_tree_built 1

@@ -22,49 +22,44 @@ if {[llength $tables] != 4 || [llength $banks] != 4} {
 set tables [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $tables]
 set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $banks]
 
-# PLACEMENT IN COLUMNS AT THE WEST AND EAST EDGES
-# Each group stands as two columns of two SRAMs, the tables at the west edge and
-# the banks at the east edge, with every pin edge facing the middle of the die.
-# The fakeram pins lie on the west edge in R0, so the tables are mirrored (MY).
-# The outer column's pins open into a channel, and only its nets cross the inner
-# column on M6; a single row of four SRAMs made every net of the group cross the
-# innermost SRAM, past the capacity of M6 over it.
+# FACING PAIRS ALONG THE SOUTH EDGE
+# Each pair stands upright with its pin edges facing across a channel that
+# opens north to the logic, so no net has to cross an SRAM, and the west, north
+# and east edges stay free for the ports. The tables take the west end and the
+# banks the east end, and the two pairs of a group stand back to back. The
+# fakeram pins lie on the west edge in R0, so the west SRAM of a pair is
+# mirrored (MY).
+# The rails are thin, so the rows beside an SRAM must end close to an M5
+# strap. Every SRAM that faces rows stands on the 5.4 um lattice of the
+# straps, and flow/pdn.tcl sets the strap offset to match.
 set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
-set core_top [expr {double([$core yMax]) / $dbu}]
 set sram_master_object [[ord::get_db] findMaster $sram_master]
 set sram_width [expr {double([$sram_master_object getWidth]) / $dbu}]
-set sram_height [expr {double([$sram_master_object getHeight]) / $dbu}]
-set channel [expr {ceil($channel_width / $site_width) * $site_width}]
-set sram_step [expr {ceil($sram_width / $site_width) * $site_width}]
-# The upper row keeps the SRAM pins on the M4 tracks and the macro on a row,
-# so it steps from the lower row by a multiple of both pitches (2.16 um).
-set m4_pitch [expr {double([[[[ord::get_db] getTech] findLayer M4] getPitch]) / $dbu}]
-set row_units [expr {round($row_height * $dbu)}]
-set track_units [expr {round($m4_pitch * $dbu)}]
-set common_units $row_units
-while {$common_units % $track_units != 0} {
-  incr common_units $row_units
+# Two SRAMs back to back stand one site further apart than their width rounds
+# to, since their M4 blockages closer than that break the spacing rule.
+set back_gap [expr {(ceil($sram_width / $site_width) + 1) * $site_width}]
+set lattice $m5_pitch
+proc lattice_below {x} {
+  return [expr {$::core_left + floor(($x - $::core_left) / $::lattice + 1e-9) * $::lattice}]
 }
-set row_step [expr {double($common_units) / $dbu}]
-set upper_row [expr {$core_bottom + floor(($core_top - $core_bottom - $sram_height) / $row_step) * $row_step}]
-set group_width [expr {$sram_step + $channel + $sram_width}]
-set east_start [expr {$core_left + floor(($core_right - $core_left - $group_width) / $site_width) * $site_width}]
+proc lattice_above {x} {
+  return [expr {$::core_left + ceil(($x - $::core_left) / $::lattice - 1e-9) * $::lattice}]
+}
 
-set slots [list \
-  [list 0.0 $core_bottom] \
-  [list [expr {$sram_step + $channel}] $core_bottom] \
-  [list 0.0 $upper_row] \
-  [list [expr {$sram_step + $channel}] $upper_row]]
-foreach group [list $tables $banks] start [list $core_left $east_start] orientation {MY R0} {
-  foreach inst $group slot $slots {
-    lassign $slot offset y
-    place_macro -macro_name [$inst getName] -location [list [expr {$start + $offset}] $y] \
-      -orientation $orientation -exact
-    $inst setPlacementStatus FIRM
-  }
+set table_x [list $core_left [lattice_above [expr {$core_left + $sram_width + $channel_width}]]]
+lappend table_x [expr {[lindex $table_x 1] + $back_gap}]
+lappend table_x [lattice_above [expr {[lindex $table_x 2] + $sram_width + $channel_width}]]
+set bank_x [list [lattice_below [expr {$core_right - $sram_width}]]]
+set bank_x [linsert $bank_x 0 [lattice_below [expr {[lindex $bank_x 0] - $channel_width - $sram_width}]]]
+set bank_x [linsert $bank_x 0 [expr {[lindex $bank_x 0] - $back_gap}]]
+set bank_x [linsert $bank_x 0 [lattice_below [expr {[lindex $bank_x 0] - $channel_width - $sram_width}]]]
+
+foreach inst [concat $tables $banks] x [concat $table_x $bank_x] orientation {MY R0 MY R0 MY R0 MY R0} {
+  place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
 }
 
 # MACRO LEGALITY

@@ -9,7 +9,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
+# The M5 straps keep the phase of the SRAM lattice (flow/macros.tcl), so that a
+# strap stands 2.44 um beyond each SRAM edge that faces rows.
+set sram_width [expr {double([[[ord::get_db] findMaster $sram_master] getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set sram_span [expr {ceil(($sram_width + 2.0 * $macro_halo) / $m5_pitch) * $m5_pitch}]
+set m5_offset [expr {$m5_pitch - ($sram_span - $sram_width) / 2.0}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.16 -pitch $m7_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}

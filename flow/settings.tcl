@@ -16,8 +16,10 @@ set tap_distance 25.0
 
 # PINS
 set pin_sides {
-  top    {clk hclk rst_n hresetn ahb_* ego_* chirp_*}
-  bottom {map_* scan_*}
+  top    {clk hclk rst_n hresetn ahb_*}
+  left   {ego_* chirp_*}
+  right  {map_*}
+  bottom {scan_*}
 }
 set clock_ports {clk hclk}
 set clock_span 10.0
@@ -28,13 +30,13 @@ set pin_layer_vertical M5
 set sram_master fakeram_256x128
 set table_pattern *table*
 set bank_pattern *bank*
-set channel_width 14.0                  ;# from the outer column's pin edge to the inner column
+set channel_width 20.0                  ;# at least, between the pin edges of a facing pair
 set macro_halo 1.08
 
 # POWER GRID
 set rail_pitch 0.54
 set m5_pitch 5.4
-set m6_pitch 5.4
+set m6_pitch 10.8
 set m7_pitch 10.8
 set m7_width 0.544
 set sram_m5_pitch 2.7

@@ -104,52 +104,55 @@ foreach sram $srams {
 verdict keepout $problems "[llength $cells] cells against [llength $srams] SRAM keep-outs of $macro_halo um"
 
 # MACROS
-# The SRAMs stand upright in two columns at each side edge, tables west and
-# banks east, every pin edge faces the middle of the die, and the outer
-# column's pins face the back of the inner column across the channel.
+# The SRAMs stand upright in one row on the south edge of the core, tables
+# west of banks. Each group is two facing pairs, MY then R0, whose pin edges
+# face each other across a channel, and the two pairs stand back to back with
+# no room for rows between them.
 set problems {}
 if {[llength $srams] != 8} {
   lappend problems "[llength $srams] SRAMs, not 8"
 }
 set channel [expr {round($channel_width * $dbu)}]
-set slack [expr {round(2 * $site_width * $dbu)}]
+set back_room [expr {round(2 * $site_width * $dbu)}]
+set row [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $srams]
 set spans {}
-foreach sram $srams {
+set index 0
+foreach sram $row {
   set name [$sram getName]
   set box [$sram getBBox]
-  set orientation [$sram getOrient]
   lappend spans [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
-  if {[string match $table_pattern $name]} {
-    set edge [$core xMin]
-    set wanted MY
-    set outer_gap [expr {[$box xMin] - $edge}]
-  } elseif {[string match $bank_pattern $name]} {
-    set edge [$core xMax]
-    set wanted R0
-    set outer_gap [expr {$edge - [$box xMax]}]
-  } else {
-    lappend problems "$name is neither table nor bank"
-    continue
+  set group [expr {$index < 4 ? $table_pattern : $bank_pattern}]
+  set wanted [expr {$index % 2 == 0 ? "MY" : "R0"}]
+  if {![string match $group $name]} {
+    lappend problems "$name stands in place [expr {$index + 1}] from the west, which belongs to $group"
   }
-  if {$orientation ne $wanted} {
-    lappend problems "$name is $orientation, not $wanted with its pins towards the middle"
-    continue
+  if {[$sram getOrient] ne $wanted} {
+    lappend problems "$name is [$sram getOrient], not $wanted"
   }
-  set column_step [expr {[$box xMax] - [$box xMin] + $channel}]
-  set at_edge [expr {$outer_gap >= 0 && $outer_gap < round($site_width * $dbu)}]
-  if {!$at_edge && ($outer_gap < $column_step || $outer_gap > $column_step + $slack)} {
-    lappend problems "$name stands neither at the core edge nor one channel inside the outer column"
+  if {[$box yMin] != [$core yMin]} {
+    lappend problems "$name does not stand on the south edge of the core"
   }
-  if {[$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+  if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend problems "$name leaves the core"
   }
+  if {$index > 0} {
+    set gap [expr {[$box xMin] - [lindex $spans end-1 1]}]
+    if {$index % 2 == 1 && $gap < $channel} {
+      lappend problems [format "%s faces its pair across %.2f um, less than %.1f" $name [um $gap] $channel_width]
+    }
+    if {$index % 4 == 2 && ($gap <= 0 || $gap > $back_room)} {
+      lappend problems [format "%s stands %.3f um from the back of its neighbour" $name [um $gap]]
+    }
+  }
+  incr index
 }
 verdict macros $problems "[llength $srams] SRAMs"
 
 # PIN SIDES
-# No pin may open onto an SRAM: its position along the edge must miss the
-# span of every SRAM along that edge.
+# Every port keeps its interface's edge, and no pin may open onto an SRAM
+# that stands at that edge: its position must miss the SRAM's span.
 set problems {}
+set edge_room [expr {round(($core_margin + 2.0 * $macro_halo) * $dbu)}]
 set sides [dict create]
 foreach {side patterns} $pin_sides {
   foreach pattern $patterns {
@@ -191,6 +194,14 @@ foreach bterm [$block getBTerms] {
   }
   foreach span $spans {
     lassign $span left right lower upper
+    set near [dict create \
+      top [expr {[$die yMax] - $upper < $edge_room}] \
+      bottom [expr {$lower - [$die yMin] < $edge_room}] \
+      left [expr {$left - [$die xMin] < $edge_room}] \
+      right [expr {[$die xMax] - $right < $edge_room}]]
+    if {![dict get $near $wanted]} {
+      continue
+    }
     if {$wanted in {top bottom}} {
       set facing [expr {[$box xMax] > $left && [$box xMin] < $right}]
     } else {
