@@ -2,7 +2,7 @@ POPPY := poppy
 NETSIM_DIR := $(BUILD)/netsim
 NETSIM_THREADS ?= 4
 NETSIM_NETLIST := $(BUILD)/route/$(DESIGN).v
-NETSIM_CHAINS := $(BUILD)/place/scan_chains.tsv
+NETSIM_CHAINS := $(BUILD)/cts/scan_chains.tsv
 NETSIM_KIT_DIR := $(PLATFORM_DIR)/verilog/stdcell
 NETSIM_KIT_MODELS := $(addprefix $(NETSIM_KIT_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
