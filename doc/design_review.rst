@@ -4,7 +4,8 @@ Design review
 
 The architecture plan was reviewed before any design work (R1 to R12). The design was reviewed again
 after the bridge handshake and the merge-buffer depth changed (S1 and S2), and S3 was found while the
-bridge was specified. Each row gives the failing case, its severity, the fix and what covers it. A test
+bridge was specified. The floorplan was reviewed again when the SRAMs moved to the south edge to give
+the ports back their required edges (F1 to F4), on the trial layout of that floorplan. Each row gives the failing case, its severity, the fix and what covers it. A test
 is named once it exists, and until then the last column says what is planned. The bench runs are those
 of *Road-clutter engine specification*, section Verification, and all seven pass in the sign-off bench run
 on the RTL of commit ``0d1aa9b``. The Murphi runs are those of *Models*, section Murphi model.
@@ -150,3 +151,39 @@ on the RTL of commit ``0d1aa9b``. The Murphi runs are those of *Models*, section
      - Bench run ``test=resets``: fabric resets of two to four ``hclk`` cycles at four points of a read,
        each followed at once by a write and a read. In part. The one-cycle pulse is not driven, because
        *Road-clutter engine interface* asks for ``hresetn`` low for at least two edges.
+   * - F1
+     - Tables 1 and 2, and banks 1 and 2, stand back to back 0.020 um apart, while the SRAM blocks M4 over
+       its whole outline and M4 needs 0.024 um. The router leaves two M4 spacing markers along those
+       edges, and the trial does not close.
+     - serious
+     - Two SRAMs back to back stand one site further apart than their width rounds to, 0.074 um.
+     - Run record Facing pairs on the south edge: no router marker, and the sign-off checks routing and
+       drc on that layout.
+   * - F2
+     - The placer pulls the merge buffers towards the middle, not above their SRAM pairs. The flops of
+       bank 2 centre at (68, 131) um while its SRAM stands at x 224 to 240 um, so its read-modify-write
+       loop runs about 260 um each way, and the stall sources sit at x 105 to 178 um.
+     - minor
+     - None. The four banks hold about 84% of the cells, about 21,000 each, and the rows above a pair of
+       bank SRAMs hold only about a quarter of those two banks' cells at the placement density. Fences that held bank
+       registers near their SRAMs made timing worse at the first placement.
+     - Run record Facing pairs on the south edge: at SS the worst merge-entry endpoint has +69.7 ps and
+       the worst SRAM write data +69.8 ps, and the worst path of the block (+64.8 ps) runs from lane 0
+       into ``request_combine``. The sign-off command's slack check.
+   * - F3
+     - The review estimated by hand that the longest rail stubs lie at the core edges above the SRAM row
+       (3.4 um) and cost about 0.2 mV, so the lattice of the SRAMs would not be needed for IR drop.
+     - minor
+     - None. The flow's grid analysis with the sign-off run's instance power read 1.00% on the trial
+       with the SRAMs off the lattice, with every point over 0.5% beside table 3 (x 91 to 93 um), where
+       a rail stub of 4.6 um fed a clock leaf buffer. On the lattice it read 0.39%.
+     - Run record Facing pairs on the south edge (both trials, estimates), and the sign-off ir check with
+       its goal of 1.0% on the routed layout.
+   * - F4
+     - The floorplan gave the port-register limit as 30 ps, 5% of the period, and two channels as 20.56
+       um.
+     - minor
+     - The sign-off clock check holds port registers within 5% of the period (50 ps for ``clk``, 125 ps
+       for ``hclk``), and the project's clock figures hold 30 ps. The channels are 20.49 um with the
+       0.074 um gap of F1, as the specification's Macro placement table gives.
+     - Run record Facing pairs on the south edge: port-register offsets at SS.

@@ -115,14 +115,14 @@ registered at the port and outputs come from registers, except where the descrip
      - 1, 64
      - ``clk``
      - 0.45 ns
-     - north
+     - west
      - Ego-motion beat (AXI4-Stream slave).
    * - ``ego_tready``
      - out
      - 1
      - ``clk``
      - 0.45 ns
-     - north
+     - west
      - Port register ANDed with the inverse of the core reset, so it falls as soon as ``rst_n`` falls
        and no beat is accepted while the core is in reset.
    * - ``chirp_start``
@@ -130,14 +130,14 @@ registered at the port and outputs come from registers, except where the descrip
      - 1
      - ``clk``
      - 0.5 ns
-     - north
+     - west
      - Chirp strobe. Every cycle in which it is high counts as one strobe.
    * - ``map_tvalid``
      - out
      - 1
      - ``clk``
      - 0.4 ns
-     - south
+     - east
      - Port register ANDed with the inverse of the core reset, so it falls as soon as ``rst_n`` falls
        and no beat is offered while the core is in reset.
    * - ``map_tdata[255:0]``, ``map_tlast``
@@ -145,14 +145,14 @@ registered at the port and outputs come from registers, except where the descrip
      - 256, 1
      - ``clk``
      - 0.4 ns
-     - south
+     - east
      - Map beat and end-of-map flag (AXI4-Stream master).
    * - ``map_tready``
      - in
      - 1
      - ``clk``
      - 0.4 ns
-     - south
+     - east
      - Selects the skid register of the map output and pops its FIFO. It does not go into a port
        register.
    * - ``scan_en``, ``scan_mode``

@@ -10,7 +10,7 @@ finished map out while clearing it. A chirp, map output included, must end withi
 
 The engine is one flat ASAP7 block with three lanes and eight 256 x 128 SRAMs. The requirements name
 about 50,000 placed cells, and three lanes came nearest to that figure. The merge buffers hold most of the
-flops, so the design is about twice that size (see Floorplan and power grid). A flat block is within what
+flops, so the design is about twice that size (see Area). A flat block is within what
 the flow handles at this size, and it keeps the two hardest nets, the shared parameters and the stall,
 out of partition budgets. The ports, registers and their timing are in *Road-clutter engine interface*,
 which this note does not repeat.
@@ -683,10 +683,17 @@ stages stay close to their flops.
 Scan
 ====
 
-Flops are replaced by scan flops (SDFH) after the floorplan and stitched after global placement. The RTL
-declares the scan ports and ties ``scan_out`` low. Each chain shifts on one clock. The walk takes the
-flops of one clock gate together, in a serpentine by location, and orders the gates by their centre, so
-that few links join branches of the tree whose skew at FF exceeds the SI hold margin.
+Flops are replaced by scan flops (SDFH) after the floorplan. The RTL declares the scan ports and ties
+``scan_out`` low. Each chain shifts on one clock.
+
+The chains are stitched twice, on the same 24 ports and clocks. After global placement they are stitched
+gate by gate. The walk takes the flops of one clock gate together, in a serpentine by location, and
+orders the gates by their centre. The tree builder then moves flops between gates that share an enable,
+so after the clock tree the chains are dealt again leaf by leaf, by the net at each flop's CLK pin, before
+hold repair. A link between two leaves can see more skew at FF than the SI hold margin, and each such
+link takes hold buffers. On the layout of run 06 a trial of the second stitch cut the links between
+leaves from 3,300 to 768 and the hold buffers from 3,625 to 2,538. The scan shift simulation reads the
+chain file written after the clock tree.
 
 * ``SCAN_CHAINS`` is 24. The placement run of commit ``668c048`` stitched 16,598 scan flops into 23
   ``clk`` chains of 716 or 717 flops and one ``hclk`` chain of 109 flops, which runs from ``scan_in[23]``
@@ -718,9 +725,13 @@ Floorplan and power grid
 Area
 ----
 
-The figures below come from the synthesis and the placement run of commit ``0d1aa9b`` (three lanes, 22
-entries, run record Placement after the path fixes). Figures that rest on the SRAM's typical-only view
-are estimates.
+The requirements estimate the block at about 50,000 placed cells. We keep ``LANES`` at 3, the smallest
+accepted lane count, but the ring scenes with all 32 Doppler bins need merge buffers of 22 entries, and
+these make the design about twice that estimate. The planned size is therefore about 100,000 synthesized
+cells.
+
+The flop counts below come from the synthesis and the placement run of commit ``0d1aa9b`` (three lanes,
+22 entries, run record Placement after the path fixes).
 
 .. list-table::
    :header-rows: 1
@@ -752,37 +763,78 @@ are estimates.
      - 16,600
      - 99,464 cells, 14,072 um\ :sup:`2` of standard cells
 
-Each further entry a bank adds about 480 flops. The eight SRAMs take 8 x 16.72 x 84 = 11,236
-um\ :sup:`2`. At the floorplan the standard cells take 14,300 um\ :sup:`2`, and at the starting
-utilization of 54%, counted over cells and SRAMs,
+The size follows from the flops. The netlist has about six cells for each flop, so the 16,600 flops plan
+as about 100,000 cells. At that ratio the requirements' estimate allows about 8,300 flops, fewer than the
+11,652 that the merge buffers alone hold (70% of the flops). A further entry in each bank adds about 480
+flops, and fewer entries break the chirp budget on the ring scenes (see Merge-buffer sizing). The buffer
+depth therefore sets the size, and the lane count is already at its floor.
+
+==================================  ============================
+figure                              cells
+==================================  ============================
+requirements' estimate              about 50,000 placed
+planned size                        about 100,000 synthesized
+synthesized, commit ``0d1aa9b``     99,464
+placed, run 06                      107,980
+routed, run 06                      112,679
+==================================  ============================
+
+The sign-off limits plan 100,000 cells, and the size check allows 1.5 times that figure.
+
+The eight SRAMs take 8 x 16.72 x 84 = 11,236 um\ :sup:`2`. At the floorplan the standard cells take
+14,300 um\ :sup:`2`, and at the starting utilization of 54%, counted over cells and SRAMs,
 
     core area = (14,300 + 11,236) / 0.54 = 47,289 um\ :sup:`2`,
 
 which rounds to whole rows and sites as a core of 276.4 x 171.2 um (47,309 um\ :sup:`2`, 54.0%). The die is
 1.6 wide by 1 high with a 2.16 um margin around the core for the pins, 280.7 x 175.5 um (49,261
-um\ :sup:`2`). After scan replacement, placement and timing repair the utilization is 58%, with 107,980
-placed cells, and after the clock trees, hold repair and routing 59.5%, with 112,679 cells (run record
-Columns of SRAMs).
+um\ :sup:`2`). In run 06 the utilization was 58% after scan replacement, placement and timing repair, and
+59.5% after the clock trees, hold repair and routing (run record Columns of SRAMs).
 
 Macro placement
 ---------------
 
-The SRAMs stand upright in two columns at each side edge of the core, the four tables at the west edge
-and the four banks at the east edge, two SRAMs to a column. Every pin edge faces the middle of the die.
-The fakeram pins lie on the west edge in R0, so the tables are mirrored (MY) and the banks are not. The
-outer column's pin edge faces the back of the inner column across a 14 um channel, and the inner
-column's pin edge opens onto the middle. A group is 16.74 + 14.04 + 16.72 = 47.5 um wide on the site
-grid, so the two groups leave 181 um between them over the whole core height.
+The eight SRAMs stand upright in one row along the south edge of the core, the four tables at the west
+end and the four banks at the east end. Each group is made of two facing pairs. The two SRAMs of a pair
+turn their pin edges towards each other across a channel of about 20 um, and the channel opens north
+into the logic, so no net has to cross an SRAM. The two pairs of a group stand back to back. The fakeram
+pins lie on the west edge in R0, so the west SRAM of each pair is mirrored (MY).
 
-The lower SRAM of a column stands on the south edge of the core. The upper one stands 86.4 um higher, a
-multiple of both the row height (0.27 um) and the M4 pitch (0.048 um), which keeps its pins on the M4
-tracks. That leaves 2.4 um between the two and 0.8 um below the north edge of the core.
+=========  ===========  =========  ============================================
+SRAM       orientation  x (um)     to the next SRAM east
+=========  ===========  =========  ============================================
+table 0    MY           2.160      21.08 um channel
+table 1    R0           39.960     0.074 um, back to back
+table 2    MY           56.754     20.49 um channel
+table 3    R0           93.960     58.9 um of logic between the groups
+bank 0     MY           169.560    20.49 um channel
+bank 1     R0           206.766    0.074 um, back to back
+bank 2     MY           223.560    21.08 um channel
+bank 3     R0           261.360
+=========  ===========  =========  ============================================
 
-Over an SRAM only M6 runs across, so every net from an outer column to the middle crosses the inner
-column on M6. The first layout had both groups along the south edge as two facing pairs each, which made
-the nets of all four SRAMs of a group cross the innermost one. Global routing then needed more M6
-tracks over it than the adjustment leaves, and the columns cut the edges over that capacity from 965 to
-121 (run record Columns of SRAMs).
+Every SRAM stands on the bottom of the core (y = 2.16 um) and is 84 um high. Between the groups the
+logic reaches down to the south edge, and above the SRAM row it takes the whole core width of 276.4 um
+over about 86 um. Two SRAMs back to back stand one site further apart than their width rounds to,
+because their M4 blockages break the spacing rule when they come closer.
+
+The M1 and M2 rails are only 18 nm wide, so a row that ends beside an SRAM must end close to an M5
+strap. Six SRAMs therefore stand on the 5.4 um lattice of the M5 straps (x = core left + 5.4 *k*), and a
+strap stands 2.44 um beyond each of their edges that face rows. Table 2 and bank 1 follow their back
+neighbour off the lattice, and their strap stands 1.85 um beyond the edge. A first trial with the SRAMs
+off the lattice read a 1.0% drop at a rail stub of 4.6 um between the last strap and an SRAM, against
+0.39% on the lattice.
+
+Runs 04 and 05 also stood the SRAMs in facing pairs along the south edge, with 14 um channels and the
+two pairs of a group abutting. The run record Columns of SRAMs traced their overflow to nets that crossed
+table 3 on M6. The present layout differs from them in three ways:
+
+* channels of about 20 um,
+* scan chains dealt again by clock leaf after the tree (see Scan),
+* the stream ports on the side edges.
+
+A trial of this layout overflowed on 68 gcell edges at global routing, against 121 for run 06. The
+routed figures are in the run record Facing pairs on the south edge.
 
 The channels and the middle are open to standard cells, and no unit is fenced. Fences that held the bank
 registers in the bank channels made timing worse at the first placement (see the run record First
@@ -791,32 +843,62 @@ placement), so they were not kept.
 Pins
 ----
 
-=====  ===================================================  ====  ======================================
-edge   ports                                                pins  room
-=====  ===================================================  ====  ======================================
-north  clocks, resets, AHB-Lite, ego-motion stream, strobe  168   177 um between the groups, 1.05 um a pin
-south  map stream, scan                                     309   177 um between the groups, 0.57 um a pin
-=====  ===================================================  ====  ======================================
+Every interface keeps the edge that the requirements give it.
 
-The SRAM columns take the west and east edges, so every port lies between the two groups, at least 2.16
-um clear of them, and no port opens onto a macro. Pins use M5 on both edges. The clock ports sit in the
-middle of the north edge, so the trees start equally far from the two groups.
+=====  ==========================================================  ====  =====  ================  =======
+edge   ports                                                       pins  layer  span (um)         per pin
+=====  ==========================================================  ====  =====  ================  =======
+north  ``clk``, ``hclk``, ``rst_n``, ``hresetn``, AHB-Lite (97)    101   M5     x 10 to 270.7     2.58 um
+west   ego-motion stream, ``chirp_start``                          67    M4     y 88.4 to 165.5   1.15 um
+east   map stream                                                  259   M4     y 88.4 to 165.5   0.30 um
+south  ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``       50    M5     x 112.8 to 167.4  1.09 um
+=====  ==========================================================  ====  =====  ================  =======
+
+The side pins stand above the SRAM row, and the scan pins use the south edge between the two groups, at
+least 2.16 um clear of them. No port therefore opens onto a macro. The east edge is the densest, with
+about six M4 tracks (0.048 um pitch) for each pin. The clock ports sit within a 10 um span in the middle
+of the north edge, so the trees start equally far from the two groups.
 
 Power grid
 ----------
 
 Signals route on M2 to M7. M8 and M9 belong to the chip grid.
 
-* M1 and M2 rails follow the cell rows.
-* M5 and M6 straps at a 5.4 um pitch cover the whole core.
-* Over each SRAM, M5 straps at a 2.7 um pitch cross all M4 supply bars of the macro and join the core
-  grid on M6.
-* M7 straps at a 10.8 um pitch form the block's supply pins, where the chip grid on M8 and M9 lands.
+=================  ==========  ==========================================================
+layer              pitch       use
+=================  ==========  ==========================================================
+M1, M2             0.27 um     rails along the cell rows, 18 nm wide
+M5                 5.4 um      straps on the SRAM lattice, offset 2.96 um from the core's
+                               left edge
+M5 over each SRAM  2.7 um      straps that cross every M4 supply bar and join M6
+M6                 10.8 um     straps
+M7                 10.8 um     straps that form the block's supply pins
+=================  ==========  ==========================================================
 
-The static IR drop limit is 3% of the supply per rail, with 3 mW for each SRAM at full rate (24 mW for
-the eight). The standard-cell share comes from the power analysis of the sustained workload. The limit is
-for the drop from the block's M7 pins to its cells. The drop in the chip grid above adds to it and belongs
-to the chip's budget.
+The requirements allow a static IR drop of 3% of the supply on each rail. In a hierarchy they share that
+limit out between the levels, because the drops of the levels add. We split it as follows.
+
+===========================  ==================================  =====  ==========
+level                        path                                share  at 0.7 V
+===========================  ==================================  =====  ==========
+chip grid on M8 and M9       bumps to the block's M7 pins        2.0%   14 mV
+block                        M7 pins to the cells                1.0%   7 mV
+===========================  ==================================  =====  ==========
+
+The chip grid carries the current of all four engines and their SRAMs over longer distances, on the two
+top layers only, from bumps about 50 um apart. By our estimate its drop at a bump pitch of that order lies
+between 1.3% and 2.7%, depending on how the bumps land on its straps, so it takes the larger share. That
+budget is owned by the chip team.
+
+The block needs much less. Run 06 dropped at most 0.31% with M5 and M6 both at 5.4 um (sign-off, run record
+Columns of SRAMs). A trial of the present floorplan read 0.39% with M6 at 5.4 um and 0.55% with M6 at
+10.8 um. The trial figures come from the flow's own grid analysis with the instance power of the sign-off
+run and are estimates, and the sign-off command measures the final figure. M6 therefore runs at 10.8 um,
+and half of the tracks that its straps took at 5.4 um go to signals.
+
+The power analysis counts 3 mW for each SRAM at full rate (24 mW for the eight), and the standard-cell
+share comes from the sustained workload. The sign-off configuration holds the block to its 1.0% share
+with a goal on ``ir_drop_pct``, while the 3% of the sign-off limits remains the bar that fails the run.
 
 
 Timing budgets
@@ -838,10 +920,8 @@ Timing budgets
   after the edge and has 600 ps less setup to reach the skid select and the FIFO pop. ``ego_tready`` and
   ``map_tvalid`` include one AND gate with ``core_reset`` after their port registers.
 
-The routed layout of run 06 (commit ``668c048``) meets setup with +87.4 ps at SS and hold with +8.2 ps at
-FF in the sign-off command's functional mode, with no SLVT cells. Its worst setup path runs from lane
-stage 1 into lane stage 2. The port registers lie within 12.9 ps of the mean arrival of ``clk`` at SS
-(run record Columns of SRAMs).
+The routed setup, hold and port-register figures of the present floorplan are in the run record Facing
+pairs on the south edge.
 
 
 Verification
@@ -920,10 +1000,5 @@ add the rest (run record Columns of SRAMs):
 Open points
 ===========
 
-* Size. The design has 99,464 synthesized and 112,679 routed cells, about twice the 50,000 of the
-  requirements. At the first synthesis four lanes with 16 entries gave 89,773 cells and three lanes with
-  20 entries 87,422 (run record First synthesis and the lane count). The merge buffers hold 11,652 of
-  the 16,600 flops, and fewer entries break the chirp budget on the all-Doppler ring scenes (see
-  Merge-buffer sizing).
 * Ring scenes. The worst of the 18 all-Doppler ring scenes (3,223 cycles at 22 entries) is measured only
   by the reference model. The testbench runs one such scene.

@@ -66,3 +66,11 @@ reason = "rst_n is asserted asynchronously and released through reset_sync"
 workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
+
+# IR-DROP SHARE
+# The chip grid on M8 and M9 adds its own drop to the block's, so the block
+# keeps 1% of the 3% from its M7 pins to its cells (road-clutter engine
+# specification, section Power grid).
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0
