@@ -32,15 +32,23 @@ proc chain_head {port} {
   error "no SI pin is reached from $port"
 }
 
+# The tail is the input of the last buffer that serves the scan output alone.
+# Repair may have put a buffer on the last flop's output that also drives
+# functional loads, and moving that one would cut them off.
 proc chain_tail {port} {
   set net [[$::block findBTerm $port] getNet]
   while {[set driver [driver_of $net]] ne "NULL" && [is_buffer [$driver getInst]]} {
     set pin [[$driver getInst] findITerm A]
-    set net [$pin getNet]
-    set source [driver_of $net]
-    if {$source ne "NULL" && [[$source getMTerm] getName] eq "QN"} {
+    set input [$pin getNet]
+    set source [driver_of $input]
+    if {$source eq "NULL"} {
+      break
+    }
+    if {[[$source getMTerm] getName] eq "QN" || [llength [$input getITerms]] > 2 ||
+        [llength [$input getBTerms]] > 0} {
       return $pin
     }
+    set net $input
   }
   error "no scan flop is reached from $port"
 }
