@@ -1,0 +1,177 @@
+OPENROAD := openroad
+
+# HAND-OFF VIEWS
+# Every view is made from whatever lies in build/route and build/final. The
+# layout files are no prerequisites, because their own rules would rebuild the
+# flow, so a checksum of them stands in.
+VIEWS := $(BUILD)/views
+VIEW_WORK := $(BUILD)/views_work
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEW_THREADS := 4
+# A hung session fails its view after half an hour.
+VIEW_RUN := timeout 1800
+VIEW_SUPPLY_LAYER := M7
+VIEW_ROUTING_LAYERS := M1 M2 M3 M4 M5 M6 M7
+VIEW_SIGNOFF_PARASITICS ?= $(BUILD)/signoff/full/parasitics
+
+# A model arc may differ from flat timing by 5 ps. That stays under the hold
+# uncertainty of clk in the functional constraints, so a model error cannot use
+# up the margin that the top keeps at the block's ports.
+VIEW_ARC_BOUND_PS := 5
+# Our extraction and sign-off's run the same engine and rules, so on the same
+# layout anything beyond rounding means another layout or other rules.
+VIEW_CAP_BOUND_PCT := 1
+
+VIEW_NETLIST := $(VIEWS)/$(DESIGN).v
+VIEW_SPEF = $(VIEWS)/$(DESIGN)_$(1).spef
+VIEW_LIBERTY = $(VIEWS)/$(DESIGN)_$(1).lib
+VIEW_SDC = $(VIEWS)/$(DESIGN)_$(1).sdc
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(call VIEW_SPEF,$(corner)))
+VIEW_LIBERTIES := $(foreach corner,$(VIEW_CORNERS),$(call VIEW_LIBERTY,$(corner)))
+VIEW_MODE_CORNERS := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
+VIEW_SDCS := $(foreach name,$(VIEW_MODE_CORNERS),$(call VIEW_SDC,$(name)))
+VIEW_SCRIPTS := flow/common.tcl flow/settings.tcl
+MODEL_SDC_DIR := $(VIEW_WORK)/model_sdc
+VIEW_LIB_DIR := $(VIEW_WORK)/libs
+view_libs = $(patsubst $(LAYOUT_LIB_DIR)/%,$(VIEW_LIB_DIR)/%,$(call corner_libs,$(VT) $(REPAIR_VT),$(1)))
+view_lib_copies = $(filter $(VIEW_LIB_DIR)/%,$(call view_libs,$(1)))
+
+.PHONY: views views-spef-compare clean-views
+
+views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/README.txt $(VIEWS)/$(DESIGN).lef $(VIEW_WORK)/lef_check.txt \
+  $(VIEW_NETLIST) $(VIEWS)/$(DESIGN).scan_chains.txt $(VIEW_SPEFS) $(VIEW_LIBERTIES) $(VIEWS)/arcs.txt \
+  $(VIEW_SDCS) $(foreach name,$(VIEW_MODE_CORNERS),$(VIEW_WORK)/sdc_$(name).checked)
+	@cat $(VIEWS)/arcs.txt
+
+$(VIEW_WORK)/layout.sha256: FORCE
+	$(call checksums,,$(BUILD)/route/$(DESIGN).odb $(BUILD)/route/$(DESIGN).def \
+	  $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).lef)
+
+# GDS AND ABSTRACT
+$(VIEWS)/$(DESIGN).gds: $(VIEW_WORK)/layout.sha256
+	@mkdir -p $(@D)
+	cp $(BUILD)/final/$(DESIGN).gds $@
+
+$(VIEWS)/README.txt: tools/views.mk
+	@mkdir -p $(@D)
+	{ echo "$(DESIGN) hand-off views, written by tools/views.mk"; \
+	  echo; \
+	  echo "The ASAP7 kit has no layout of the SRAM $(BLACK_BOXES), so each of its instances"; \
+	  echo "in $(DESIGN).gds refers to an empty cell of that name and stays a black box."; \
+	  echo "Its LEF and Liberty views come from the kit, the Liberty at the typical corner only."; \
+	  echo; \
+	  echo "The setup and hold checks of each Liberty model carry the block's derates. Its"; \
+	  echo "delay arcs do not, so the top applies the global set_timing_derate values of the"; \
+	  echo "block's functional constraints to the instance, as it does to its own cells."; \
+	  echo; \
+	  echo "Each mode has a constraint file for each corner, since the port budgets refer to"; \
+	  echo "the register nearest the mean clock arrival at that corner. The parasitics of the"; \
+	  echo "three corners are the same, because the kit's extraction rules hold one model."; } > $@
+
+$(VIEWS)/$(DESIGN).lef: $(VIEW_WORK)/layout.sha256
+	@mkdir -p $(@D)
+	cp $(BUILD)/final/$(DESIGN).lef $@
+
+$(VIEW_WORK)/lef_check.txt: $(VIEWS)/$(DESIGN).lef $(VIEW_NETLIST) scripts/lef_ports_check.py scripts/netlist_reader.py
+	$(VIEW_RUN) python3 scripts/lef_ports_check.py --lef $< --netlist $(VIEW_NETLIST) --top $(DESIGN) \
+	  --supply-layer $(VIEW_SUPPLY_LAYER) --routing-layers "$(VIEW_ROUTING_LAYERS)" --output $@
+
+# NETLIST AND SCAN CHAINS
+$(VIEW_NETLIST): $(VIEW_WORK)/layout.sha256 flow/views_netlist.tcl $(VIEW_SCRIPTS)
+	@mkdir -p $(@D)
+	VIEW_NETLIST=$@ $(VIEW_RUN) $(LAYPNR) -threads $(VIEW_THREADS) -exit flow/views_netlist.tcl > $(VIEW_WORK)/netlist.log 2>&1 \
+	  || { tail -20 $(VIEW_WORK)/netlist.log; exit 1; }
+
+$(VIEWS)/$(DESIGN).scan_chains.txt: $(VIEW_NETLIST) scripts/scan_chains_trace.py scripts/netlist_reader.py
+	$(VIEW_RUN) python3 scripts/scan_chains_trace.py --netlist $< --top $(DESIGN) --output $@
+
+# PARASITICS
+# laypnr's extraction reads well above sign-off's on the same layout and rules,
+# so openroad extracts from the routed DEF.
+$(VIEW_SPEFS) &: $(VIEW_WORK)/layout.sha256 flow/views_spef.tcl $(VIEW_SCRIPTS)
+	@mkdir -p $(VIEWS)
+	VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_SPEF=$(call VIEW_SPEF,CORNER) \
+	  $(VIEW_RUN) $(OPENROAD) -no_splash -threads $(VIEW_THREADS) -exit flow/views_spef.tcl > $(VIEW_WORK)/spef.log 2>&1 \
+	  || { tail -20 $(VIEW_WORK)/spef.log; rm -f $(VIEW_SPEFS); exit 1; }
+
+views-spef-compare: $(VIEW_SPEFS) scripts/spef_compare.py
+	@for corner in $(VIEW_CORNERS); do \
+	  $(VIEW_RUN) python3 scripts/spef_compare.py --ours $(VIEWS)/$(DESIGN)_$$corner.spef \
+	    --reference $(VIEW_SIGNOFF_PARASITICS)/$$corner.spef --bound-pct $(VIEW_CAP_BOUND_PCT) \
+	    --output $(VIEW_WORK)/spef_compare_$$corner.txt || exit 1; \
+	done
+
+# TIMING MODELS
+# The models and the flat timing they are compared with read the functional
+# constraints without set_driving_cell.
+$(MODEL_SDC_DIR)/func.sdc $(MODEL_SDC_DIR)/common.sdc &: constraints/func.sdc constraints/common.sdc
+	@mkdir -p $(MODEL_SDC_DIR)
+	for file in func common; do \
+	  grep -v -E '^\s*set_driving_cell\b' constraints/$$file.sdc > $(MODEL_SDC_DIR)/$$file.sdc; \
+	done
+	@if grep -n set_driving_cell $(MODEL_SDC_DIR)/func.sdc $(MODEL_SDC_DIR)/common.sdc; then \
+	  echo "a set_driving_cell line is left in the model constraints"; exit 1; fi
+
+# The views read their own copies of the sequential Liberty files, made as the
+# layout stages make theirs, so that a view never rewrites a file the flow reads.
+$(VIEW_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib flow/liberty_copy.tcl
+	@mkdir -p $(@D)
+	tclsh flow/liberty_copy.tcl $< $@
+
+$(VIEW_WORK)/wrapper.v: $(VIEW_NETLIST) scripts/views_wrapper.py scripts/netlist_reader.py
+	$(VIEW_RUN) python3 scripts/views_wrapper.py --netlist $< --top $(DESIGN) --output $@
+
+define view_corner
+$(call VIEW_LIBERTY,$(1)): $(call VIEW_SPEF,$(1)) $(MODEL_SDC_DIR)/func.sdc flow/views_liberty.tcl $(VIEW_SCRIPTS) \
+  $(call view_lib_copies,$(1))
+	VIEW_CORNER=$(1) VIEW_LIBS="$(call view_libs,$(1))" VIEW_SPEF=$(call VIEW_SPEF,$(1)) \
+	  VIEW_SDC=$(MODEL_SDC_DIR)/func.sdc VIEW_LIBERTY=$$@ \
+	  $(VIEW_RUN) $(LAYPNR) -threads $(VIEW_THREADS) -exit flow/views_liberty.tcl > $(VIEW_WORK)/liberty_$(1).log 2>&1 \
+	  || { tail -20 $(VIEW_WORK)/liberty_$(1).log; exit 1; }
+
+$(VIEW_WORK)/arcs_flat_$(1).txt: $(call VIEW_SPEF,$(1)) $(MODEL_SDC_DIR)/func.sdc flow/views_check.tcl $(VIEW_SCRIPTS) \
+  $(call view_lib_copies,$(1))
+	VIEW_CORNER=$(1) VIEW_ARCS_SOURCE=flat VIEW_LIBS="$(call view_libs,$(1))" VIEW_SPEF=$(call VIEW_SPEF,$(1)) \
+	  VIEW_SDC=$(MODEL_SDC_DIR)/func.sdc VIEW_ARCS=$$@ \
+	  $(VIEW_RUN) $(LAYPNR) -threads $(VIEW_THREADS) -exit flow/views_check.tcl > $(VIEW_WORK)/arcs_flat_$(1).log 2>&1 \
+	  || { tail -20 $(VIEW_WORK)/arcs_flat_$(1).log; exit 1; }
+
+$(VIEW_WORK)/arcs_model_$(1).txt: $(call VIEW_LIBERTY,$(1)) $(VIEW_WORK)/wrapper.v $(MODEL_SDC_DIR)/func.sdc \
+  flow/views_check.tcl $(VIEW_SCRIPTS)
+	VIEW_CORNER=$(1) VIEW_ARCS_SOURCE=model VIEW_LIBERTY=$(call VIEW_LIBERTY,$(1)) VIEW_WRAPPER=$(VIEW_WORK)/wrapper.v \
+	  VIEW_SDC=$(MODEL_SDC_DIR)/func.sdc VIEW_ARCS=$$@ \
+	  $(VIEW_RUN) $(LAYPNR) -threads $(VIEW_THREADS) -exit flow/views_check.tcl > $(VIEW_WORK)/arcs_model_$(1).log 2>&1 \
+	  || { tail -20 $(VIEW_WORK)/arcs_model_$(1).log; exit 1; }
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
+
+$(VIEWS)/arcs.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/arcs_flat_$(corner).txt $(VIEW_WORK)/arcs_model_$(corner).txt) \
+  scripts/arcs_compare.py
+	$(VIEW_RUN) python3 scripts/arcs_compare.py --corners $(VIEW_CORNERS) --flat $(VIEW_WORK)/arcs_flat_CORNER.txt \
+	  --model $(VIEW_WORK)/arcs_model_CORNER.txt --bound-ps $(VIEW_ARC_BOUND_PS) --output $@ > /dev/null
+
+# CONSTRAINTS
+# Each mode is written as sign-off times it, one corner a session, and read
+# back in a session of its own, which must give the same slacks.
+define view_mode
+$(call VIEW_SDC,$(1)_$(2)) $(VIEW_WORK)/sdc_$(1)_$(2)_source.txt &: constraints/$(1).sdc constraints/common.sdc \
+  $(call VIEW_SPEF,$(2)) flow/views_sdc.tcl $(VIEW_SCRIPTS) $(call view_lib_copies,$(2))
+	VIEW_CORNER=$(2) VIEW_LIBS="$(call view_libs,$(2))" VIEW_SPEF=$(call VIEW_SPEF,$(2)) \
+	  VIEW_SDC_SOURCE=constraints/$(1).sdc VIEW_SDC_OUTPUT=$(call VIEW_SDC,$(1)_$(2)) \
+	  VIEW_SLACKS=$(VIEW_WORK)/sdc_$(1)_$(2)_source.txt \
+	  $(VIEW_RUN) $(LAYPNR) -threads $(VIEW_THREADS) -exit flow/views_sdc.tcl > $(VIEW_WORK)/sdc_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(VIEW_WORK)/sdc_$(1)_$(2).log; rm -f $(call VIEW_SDC,$(1)_$(2)); exit 1; }
+
+$(VIEW_WORK)/sdc_$(1)_$(2).checked: $(call VIEW_SDC,$(1)_$(2)) $(VIEW_WORK)/sdc_$(1)_$(2)_source.txt
+	VIEW_CORNER=$(2) VIEW_LIBS="$(call view_libs,$(2))" VIEW_SPEF=$(call VIEW_SPEF,$(2)) \
+	  VIEW_SDC_SOURCE=$(call VIEW_SDC,$(1)_$(2)) VIEW_SLACKS=$(VIEW_WORK)/sdc_$(1)_$(2)_written.txt \
+	  $(VIEW_RUN) $(LAYPNR) -threads $(VIEW_THREADS) -exit flow/views_sdc.tcl > $(VIEW_WORK)/sdc_$(1)_$(2)_written.log 2>&1 \
+	  || { tail -20 $(VIEW_WORK)/sdc_$(1)_$(2)_written.log; exit 1; }
+	diff $(VIEW_WORK)/sdc_$(1)_$(2)_source.txt $(VIEW_WORK)/sdc_$(1)_$(2)_written.txt
+	cp $(VIEW_WORK)/sdc_$(1)_$(2)_written.txt $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_mode,$(mode),$(corner)))))
+
+clean-views:
+	rm -rf $(VIEWS) $(VIEW_WORK)
