@@ -69,7 +69,7 @@ export SDC_FILE := $(SDC_FUNC)
 comma := ,
 space := $(empty) $(empty)
 
-.PHONY: all synth floorplan place cts route final equiv equiv-route early check bench model ci signoff clean FORCE tools-present
+.PHONY: all synth floorplan place cts route final equiv equiv-route early check bench model ci signoff clean FORCE tools-present views
 all: place
 
 # INPUT CHECKSUMS
@@ -138,7 +138,7 @@ synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/floorplan/floorplan.png
 place: $(BUILD)/place/$(DESIGN).odb $(BUILD)/place/place.png
 cts: $(BUILD)/cts/$(DESIGN).odb
-route: $(BUILD)/route/$(DESIGN).odb $(BUILD)/route/route.png
+route: $(BUILD)/route/$(DESIGN).odb $(BUILD)/route/route.png $(BUILD)/route/modules.png
 final: $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).lef
 equiv: $(BUILD)/equiv/passed
 equiv-route: $(BUILD)/equiv_route/passed
@@ -158,6 +158,12 @@ $(BUILD)/place/place.png: $(BUILD)/place/$(DESIGN).odb flow/picture.tcl
 $(BUILD)/route/route.png: $(BUILD)/route/$(DESIGN).odb flow/picture.tcl
 	$(call picture,route)
 
+# The routed cells coloured by the module of the registers they serve, with the
+# SRAMs and the port edges, for judging the floorplan against the data flow.
+$(BUILD)/route/modules.png: $(BUILD)/route/$(DESIGN).def scripts/module_picture.py scripts/lef_cells.py
+	python3 -B scripts/module_picture.py $< $@ $(LEF_FILES) > $(BUILD)/route/modules.log 2>&1 \
+	  || { tail -5 $(BUILD)/route/modules.log; exit 1; }
+
 # CHECKS
 check: $(BUILD)/place/$(DESIGN).odb
 	openroad -no_splash -exit scripts/check_floorplan.tcl
@@ -169,14 +175,18 @@ early: $(BUILD)/place/$(DESIGN).odb
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
-# The whole sign-off run needs about 40 GB at this size, so it runs four jobs.
-# The project's own checks of the routed layout follow it, and every one runs
-# even after a failure.
-ROUTED_CHECKS := equiv-route scan-shift test-scan-shift reset-state test-reset-state figures test-figures
+# The whole sign-off run needs about 30 GB at this size with five jobs. The
+# project's own checks of the routed layout and the hand-off views follow it,
+# and every one runs even after a failure. SIGNOFF_FLAGS takes --release or
+# --record.
+SIGNOFF_JOBS ?= 5
+SIGNOFF_FLAGS ?=
+ROUTED_CHECKS := equiv-route scan-shift test-scan-shift reset-state test-reset-state figures test-figures \
+  views views-spef-compare
 
 signoff: final
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j 4 --out $(BUILD)/signoff/full || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	for check in $(ROUTED_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
 	done; \
@@ -225,3 +235,6 @@ FORCE:
 # FIGURES OF THE ROUTED LAYOUT
 # The include reads the kit and testbench settings above.
 include tools/figures.mk
+
+# HAND-OFF VIEWS
+include tools/views.mk
