@@ -32,13 +32,23 @@ proc chain_head {port} {
   error "no SI pin is reached from $port"
 }
 
-# The tail is the input of the last buffer that serves the scan output alone.
-# Repair may have put a buffer on the last flop's output that also drives
-# functional loads, and moving that one would cut them off.
+# The tail is the input of a buffer that serves the scan output alone. Repair
+# may have put a buffer on the last flop's output that also drives functional
+# loads, and moving that one would cut them off. Repair also splits nets with
+# pairs of inverters, so the tail is taken where an even number of inverters
+# lies between it and the port, as between a flop and its port at stitching.
+# Inverters left behind drive nothing and are removed.
+proc is_inverter {inst} {
+  return [string match INV* [[$inst getMaster] getName]]
+}
+
 proc chain_tail {port} {
   set net [[$::block findBTerm $port] getNet]
+  set path {}
   while {[set driver [driver_of $net]] ne "NULL" && [is_buffer [$driver getInst]]} {
-    set pin [[$driver getInst] findITerm A]
+    set inst [$driver getInst]
+    lappend path $inst
+    set pin [$inst findITerm A]
     set input [$pin getNet]
     set source [driver_of $input]
     if {$source eq "NULL"} {
@@ -46,13 +56,27 @@ proc chain_tail {port} {
     }
     if {[[$source getMTerm] getName] eq "QN" || [llength [$input getITerms]] > 2 ||
         [llength [$input getBTerms]] > 0} {
-      return $pin
+      set inverters 0
+      foreach cell $path {
+        incr inverters [is_inverter $cell]
+      }
+      while {$inverters % 2 != 0} {
+        set dropped [lindex $path end]
+        set path [lrange $path 0 end-1]
+        if {[llength $path] == 0} {
+          error "the scan output path of $port holds only inverters"
+        }
+        incr inverters [expr {-[is_inverter $dropped]}]
+        lappend ::dropped_tail_cells $dropped
+      }
+      return [[lindex $path end] findITerm A]
     }
     set net $input
   }
   error "no scan flop is reached from $port"
 }
 
+set dropped_tail_cells {}
 set heads {}
 set tails {}
 for {set i 0} {$i < [llength $chains]} {incr i} {
@@ -90,6 +114,15 @@ foreach name [lsort -unique $old_links] {
     incr dropped
     set net $input
   }
+}
+foreach inst [lreverse $dropped_tail_cells] {
+  set output [[$inst findITerm Y] getNet]
+  if {[llength [$output getITerms]] != 1 || [llength [$output getBTerms]] != 0} {
+    error "[$inst getName] left the scan output path but still drives a load"
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr dropped
 }
 puts "scan_link_buffers_removed $dropped"
 write_chain_file $::env(BUILD_DIR)/cts/scan_chains.tsv flow/scan_restitch.tcl $chains
