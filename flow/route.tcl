@@ -72,10 +72,10 @@ save_stage route
 
 # HOLD ON EXTRACTED WIRES
 # Hold at port registers reads a few ps worse on extracted wires than on the
-# global routes. One round of hold repair on the routed layout mends what
-# misses, and the router takes up the changed nets. Its margin is smaller,
-# since a margin pads every end that meets narrowly. The layout is saved
-# ahead of each extraction, which may drop the router's patches.
+# global routes, and flat timing at the chip reads the block's hold a few ps
+# worse again. One round of hold repair on the routed layout lifts every end
+# to the target, and the router takes up the changed nets. The layout is
+# saved ahead of each extraction, which may drop the router's patches.
 proc extract_timing {} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $::env(BUILD_DIR)/route/$::top.spef
@@ -85,11 +85,11 @@ proc extract_timing {} {
 define_process_corner -ext_model_index 0 X
 extract_timing
 puts [format "extracted_hold_wns_ps %.1f" [worst_slack -min]]
-set routed_hold_margin 1.0              ;# ps
-if {[worst_slack -min] < 0.0} {
+set routed_hold_target 10.0             ;# ps at FF, kept for flat timing at the chip
+if {[worst_slack -min] < $routed_hold_target} {
   remove_fillers
   global_route -start_incremental
-  repair_timing -hold -hold_margin $routed_hold_margin
+  repair_timing -hold -hold_margin $routed_hold_target
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
