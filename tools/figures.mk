@@ -30,7 +30,7 @@ BENCH_MODELS := tb/models/fakeram_256x128.sv tb/models/icg_cell.sv
 DUT := dut
 WORKLOAD := +test=workload
 
-.PHONY: figures power-ratio gated-share slvt-share clock-figures test-figures
+.PHONY: figures power-ratio power-groups gated-share slvt-share clock-figures test-figures
 
 # Runs a check into its report ($@) and log. A report without a readable
 # verdict line, or with a line that looks like one but cannot be read, is
@@ -138,6 +138,23 @@ $(FIGURES)/power_ratio.txt: $(POWER_DIR)/full.txt $(POWER_DIR)/idle.txt scripts/
 power-ratio: $(FIGURES)/power_ratio.txt
 	$(call judge,$<)
 
+# POWER BY GROUP
+# The groups follow the clock nets of the routed netlist. The power table of a
+# sign-off run stands beside the project's windows when SIGNOFF_RUN holds one.
+# That column adds the configured SRAM figure of the limits file, and its total
+# must match the run's report.
+SIGNOFF_RUN ?= $(BUILD)/signoff/full
+SIGNOFF_POWER = $(wildcard $(SIGNOFF_RUN)/power/instances.tsv)
+POWER_GROUPS = python3 -B scripts/power_groups.py $(ROUTED_NETLIST) --liberty $(TYPICAL_LIBS) \
+  --column "project full" $(POWER_DIR)/full_instances.tsv \
+  $(if $(SIGNOFF_POWER),--column "sign-off full" $(SIGNOFF_POWER) \
+    --configured "sign-off full" signoff/$(DESIGN).limits.toml --report "sign-off full" $(SIGNOFF_RUN)/report.json \
+    --difference "project full" "sign-off full") \
+  --column "project idle" $(POWER_DIR)/idle_instances.tsv
+
+power-groups: $(POWER_DIR)/full.txt $(POWER_DIR)/idle.txt
+	$(POWER_GROUPS) --output $(FIGURES)/power_groups.rst
+
 # GATED FLOPS
 $(FIGURES)/gated_share.txt: $(ROUTED_NETLIST) scripts/clock_gated_share.tcl
 	$(call check_report,GATED_REPORT=$@ GATED_MIN_SHARE=$(MIN_GATED_FLOPS_SHARE) GATED_LIBS="$(TYPICAL_LIBS)" \
@@ -214,6 +231,9 @@ test-figures: $(POWER_DIR)/full.txt $(POWER_DIR)/idle.txt $(ROUTED_NETLIST) $(RO
 	  $(TEST_DIR)/no_macro_full.txt $(POWER_DIR)/idle.txt $(POWER_DIR)/windows.txt $(MAX_IDLE_POWER_RATIO) \
 	  $(TEST_DIR)/power_section.txt)
 	$(call expect_failure,power_annotation,take simulated activity,$(call power_run,annotation,$(NET_SAIF),$(TEST_DIR)))
+	head -n 50000 $(POWER_DIR)/full_instances.tsv > $(TEST_DIR)/cut_instances.tsv
+	$(call expect_failure,power_groups_cut,no row for,python3 -B scripts/power_groups.py $(ROUTED_NETLIST) \
+	  --liberty $(TYPICAL_LIBS) --column full $(TEST_DIR)/cut_instances.tsv)
 	python3 scripts/break_figures.py bypass-gates $(ROUTED_NETLIST) $(TEST_DIR)/bypassed.v
 	$(call expect_failure,gated_bypassed,^gated_flops_share: .* fail$$,GATED_REPORT=$(TEST_DIR)/gated_bypassed.txt \
 	  GATED_MIN_SHARE=$(MIN_GATED_FLOPS_SHARE) GATED_LIBS="$(TYPICAL_LIBS)" GATED_NETLIST=$(TEST_DIR)/bypassed.v \
