@@ -50,6 +50,32 @@ foreach group {Sequential Combinational Clock Macro Total} {
   }
 }
 
+# ACTIVITY THE POWER TOOK
+# The counts above say which pins the SAIF reached, not which activity the power
+# was computed with. The timer gives the clock tree up to the gates the rate of
+# its SDC clock. It leaves the SRAM read port unknown, with every pin on its nets,
+# because the kit's Liberty makes that port a register output with no state. Each
+# connected pin's origin is counted, and the pins off the SAIF are listed.
+set origins {}
+set listing [open $folder/${window}_origins.txt w]
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] eq "internal" || [llength [get_nets -quiet -of_objects $pin]] == 0} {
+    continue
+  }
+  set origin [lindex [get_property $pin activity] 2]
+  dict incr origins $origin
+  if {$origin ne "saif"} {
+    puts $listing "[get_full_name $pin] $origin"
+  }
+}
+close $listing
+set connected_pins [tcl::mathop::+ 0 {*}[dict values $origins]]
+set simulated_pins [expr {[dict exists $origins saif] ? [dict get $origins saif] : 0}]
+if {$simulated_pins < $min_annotated_share * $connected_pins || $connected_pins == 0} {
+  error [format "%s: the power did not take simulated activity on %d of %d pins" $window \
+    [expr {$connected_pins - $simulated_pins}] $connected_pins]
+}
+
 # SRAMS
 # The standard-cell figure is the total less the macro group, so that group
 # must hold the SRAMs and nothing else.
@@ -77,6 +103,24 @@ if {abs($macro_power - $sram_power) > 1e-3 * $macro_power} {
   error [format "the macro group (%.6f W) is not the SRAMs' power (%.6f W)" $macro_power $sram_power]
 }
 
+# POWER BY INSTANCE
+# Every leaf instance gets a row, black boxes with zeros, so that the groups can
+# be summed from the netlist's connectivity.
+set table [open $folder/${window}_instances.tsv w]
+puts $table [join {instance cell internal_w switching_w leakage_w total_w} \t]
+set instance_power 0.0
+foreach instance [sta::network_leaf_instances] {
+  set figures [sta::instance_power $instance [sta::cmd_scene]]
+  set instance_power [expr {$instance_power + [lindex $figures 3]}]
+  puts $table [join [list [string map {\\ {}} [get_full_name $instance]] [get_property $instance ref_name] \
+    {*}$figures] \t]
+}
+close $table
+set total_power [dict get $groups Total]
+if {abs($instance_power - $total_power) > 1e-4 * $total_power} {
+  error [format "the instances add up to %.6f W, not the total of %.6f W" $instance_power $total_power]
+}
+
 # SUMMARY
 set summary [open $folder/${window}.txt w]
 puts $summary "# written by scripts/power_windows.tcl"
@@ -86,6 +130,9 @@ set lines [list \
   "annotated_pins $annotated" \
   "unannotated_pins $unannotated" \
   "srams [llength $srams]"]
+foreach origin [lsort [dict keys $origins]] {
+  lappend lines "pins_${origin}_activity [dict get $origins $origin]"
+}
 foreach group {Sequential Combinational Clock Macro Total} {
   lappend lines [format "power_%s_mw %.4f" [string tolower $group] [expr {1e3 * [dict get $groups $group]}]]
 }
