@@ -182,7 +182,7 @@ bench:
 SIGNOFF_JOBS ?= 5
 SIGNOFF_FLAGS ?=
 ROUTED_CHECKS := equiv-route scan-shift test-scan-shift reset-state test-reset-state figures test-figures \
-  views views-spef-compare
+  power-groups views views-spef-compare
 
 signoff: final
 	@status=0; \
