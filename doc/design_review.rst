@@ -167,9 +167,9 @@ on the RTL of commit ``0d1aa9b``. The Murphi runs are those of *Models*, section
      - None. The four banks hold about 84% of the cells, about 21,000 each, and the rows above a pair of
        bank SRAMs hold only about a quarter of those two banks' cells at the placement density. Fences that held bank
        registers near their SRAMs made timing worse at the first placement.
-     - Run record Facing pairs on the south edge: at SS the worst merge-entry endpoint has +69.7 ps and
-       the worst SRAM write data +69.8 ps, and the worst path of the block (+64.8 ps) runs from lane 0
-       into ``request_combine``. The sign-off command's slack check.
+     - Run record Facing pairs on the south edge: at SS the worst merge-entry endpoint has +78.4 ps and
+       the worst SRAM write data +70.9 ps, while the worst path of the block (+65.8 ps) lies inside lane 2.
+       The sign-off command's slack check.
    * - F3
      - The review estimated by hand that the longest rail stubs lie at the core edges above the SRAM row
        (3.4 um) and cost about 0.2 mV, so the lattice of the SRAMs would not be needed for IR drop.

@@ -843,21 +843,24 @@ placement), so they were not kept.
 Pins
 ----
 
-Every interface keeps the edge that the requirements give it.
+Every interface keeps the edge that the requirements give it. The pin script gives each interface a
+region of its edge, and the pin placer puts each pin near the logic it serves within that region, at
+least two tracks (0.096 um) from the next.
 
-=====  ==========================================================  ====  =====  ================  =======
-edge   ports                                                       pins  layer  span (um)         per pin
-=====  ==========================================================  ====  =====  ================  =======
-north  ``clk``, ``hclk``, ``rst_n``, ``hresetn``, AHB-Lite (97)    101   M5     x 10 to 270.7     2.58 um
-west   ego-motion stream, ``chirp_start``                          67    M4     y 88.4 to 165.5   1.15 um
-east   map stream                                                  259   M4     y 88.4 to 165.5   0.30 um
-south  ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``       50    M5     x 112.8 to 167.4  1.09 um
-=====  ==========================================================  ====  =====  ================  =======
+=====  ==========================================================  ====  =====  ================  ======================
+edge   ports                                                       pins  layer  region (um)       placed in run 07 (um)
+=====  ==========================================================  ====  =====  ================  ======================
+north  ``clk``, ``hclk``, ``rst_n``, ``hresetn``, AHB-Lite (97)    101   M5     x 10 to 270.7     x 10.1 to 270.6
+west   ego-motion stream, ``chirp_start``                          67    M4     y 88.3 to 165.5   y 88.3 to 165.4
+east   map stream                                                  259   M4     y 88.3 to 165.5   y 88.3 to 113.1
+south  ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``       50    M5     x 112.8 to 167.4  x 112.9 to 167.3
+=====  ==========================================================  ====  =====  ================  ======================
 
 The side pins stand above the SRAM row, and the scan pins use the south edge between the two groups, at
-least 2.16 um clear of them. No port therefore opens onto a macro. The east edge is the densest, with
-about six M4 tracks (0.048 um pitch) for each pin. The clock ports sit within a 10 um span in the middle
-of the north edge, so the trees start equally far from the two groups.
+least 2.16 um clear of them. No port therefore opens onto a macro. The east edge is the densest: its
+259 pins fill 24.8 um at the two-track spacing, with 77 um of region left. Most AHB pins lie between x 142
+and 166 um, and the unread inputs at the ends of the region. The clock ports sit within a 10 um span in
+the middle of the north edge, so the trees start equally far from the two groups.
 
 Power grid
 ----------

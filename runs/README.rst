@@ -17,10 +17,11 @@ run   commit    LANES / ENTRIES    stage reached       WNS (ps)    TNS (ns)  hol
 04    a9c4cfb   3 / 22             routed, GDS         +65.8       0         +7.2 (FF)   173       2      117,015   17,266
 05    ef3d620   3 / 22             routed, GDS         +61.2       0         +4.9 (FF)   965       0      117,846   17,321
 06    668c048   3 / 22             routed, GDS         +79.3       0         +8.4 (FF)   121       0      112,679   16,903
+07    7df0ced   3 / 22             routed, GDS         +65.8       0         +12.1 (FF)  22        0      112,708   16,895
 ====  ========  =================  ==================  ==========  ========  ==========  ========  =====  ========  ==========
 
 (e) synthesis's own estimate with a layout estimate and no repair. Runs 04 to 06 give the flow's own
-timer; the sign-off figures of runs 04 and 06 are in their records. (i) ideal clocks, AHB inputs with a
+timer; the sign-off figures of runs 04, 06 and 07 are in their records. (i) ideal clocks, AHB inputs with a
 minimum input delay of 0 against 75 ps of hold uncertainty, left for the clock-tree stage.
 
 Records:
@@ -32,6 +33,10 @@ Records:
 - ``05-sram-gap-and-shift-reset.rst``: the SRAM gap and the shift-mode reset, routed again.
 - ``06-sram-columns.rst``: SRAM columns and the scan order by clock gate, the whole sign-off run, the
   project's own checks and the RTL freeze.
+- ``07-facing-pairs.rst``: the ports back on their required edges, SRAMs in facing pairs on the south
+  edge, the IR-drop share, the scan chains dealt by clock leaf, the hold target, the two power figures
+  and the release run.
 
-Pictures are the stage pictures of ``make place`` reduced with ImageMagick
-(``convert place.png -resize 640x -colors 16 PNG8:place-3.png``).
+Pictures up to run 06 are the stage pictures of ``make place`` and ``make route`` reduced with
+ImageMagick (``convert place.png -resize 640x -colors 16 PNG8:place-3.png``). ``route-7.png`` is
+``build/route/modules.png`` of run 07, written by ``scripts/module_picture.py``.

@@ -1,0 +1,262 @@
+=================================
+Road-clutter engine integration
+=================================
+
+The engine is handed to the chip as one flat hard block, ``clutter_engine``, and the chip carries four
+of them. Each has a core clock ``clk`` (1.0 GHz), a fabric clock ``hclk`` (400 MHz, asynchronous to
+``clk``), two active-low resets, eight SRAMs inside its outline and its supply pins on M7. The ports and
+registers are described in *Road-clutter engine interface*, and the design in *Road-clutter engine
+specification*.
+
+Figures come from the layout of run 07, commit ``7df0ced``, with the RTL of commit ``0d1aa9b`` (run
+record Facing pairs on the south edge), unless a sentence names another run. "Flow" marks the flow's
+timer with propagated clocks and parasitics from the routes. "Sign-off" marks a scoped run of the
+sign-off command's slack check on this layout.
+
+Outline and pins
+================
+
+The die is 280.692 x 175.500 um with its origin at the lower left corner, around a core of 276.372 x
+171.180 um and a margin of 2.16 um for the pins. The abstract blocks M1 to M7 over the whole outline, so
+the chip routes over the block on M8 and M9 only.
+
+Each signal pin is a 0.024 x 0.084 um shape on the die edge, on M5 at the north and south edges and on M4
+at the west and east edges. The pins of an interface stand in groups near their logic, not in bit order,
+and at least 0.096 um apart (two track pitches of M4 and M5). The side pins sit above the SRAM row, and
+the clock pins near the middle of the north edge, ``clk`` at x 145.164 um and ``hclk`` at x 145.260 um.
+The LEF gives each pin's place.
+
+=====  ===================================  ====  =====  =================================================
+edge   ports                                pins  layer  span of the pin centres (um)
+=====  ===================================  ====  =====  =================================================
+north  ``clk``, ``hclk``, ``rst_n``,        101   M5     x 142.380 to 165.900 (93 pins), and eight unread
+       ``hresetn``, AHB-Lite                             inputs at x 10.092 to 10.476 and 270.156 to 270.636
+west   ego-motion stream, ``chirp_start``   67    M4     y 88.332 to 93.900 (59 pins), and
+                                                         ``ego_tdata[55:48]`` at y 164.748 to 165.420
+east   map stream                           259   M4     y 88.332 to 113.100, all at 0.096 um
+south  ``scan_en``, ``scan_mode``,          50    M5     x 112.908 to 167.340, in four groups
+       ``scan_in``, ``scan_out``
+=====  ===================================  ====  =====  =================================================
+
+Power
+=====
+
+The supply pins are the block's M7 straps. They run north to south from y 2.151 to 173.349 um, in pairs
+of one VSS and one VDD strap, 0.544 um wide with 0.16 um between them.
+
+=====  =====  =====  ===========  ===========  ==================
+net    layer  count  width (um)   pitch (um)   centres (um)
+=====  =====  =====  ===========  ===========  ==================
+VSS    M7     26     0.544        10.8         x = 4.160 + 10.8 k
+VDD    M7     26     0.544        10.8         x = 4.864 + 10.8 k
+=====  =====  =====  ===========  ===========  ==================
+
+The first VSS strap stands 2.0 um inside the core's left edge (k = 0 to 25). The chip grid's M8 straps
+run east to west across these straps, with V7 vias at each crossing of the same net, and its M9 straps
+run north to south above M8. Note that the platform gives M8 and M9 no resistance, so the chip's drop
+analysis must take it from the kit's extraction rules.
+
+The static IR-drop limit of 3% is shared between the levels, because their drops add. The chip grid on
+M8 and M9 takes 2.0% (14 mV at 0.7 V) and the block 1.0% (7 mV) from its M7 pins to its cells
+(*Road-clutter engine specification*, section Power grid). A scoped run of the sign-off command on the
+layout of commit ``04460d1``, which is run 07 before its last 426 hold buffers, read 0.42% on VDD and
+0.45% on VSS (2.9 and 3.2 mV). These are estimates, because the SRAM has only a typical view. The drop
+of run 07 itself is (release run).
+
+Clocks
+======
+
+The insertion delays below are our clock figures of run 07, the arrivals at the register clock pins
+with the routed parasitics, late at SS (0.63 V, 100 C) and early at FF, with the 5% derates.
+
+========  =========  =============================  =============================
+clock     registers  SS min / mean / max (ps)       FF min / mean / max (ps)
+========  =========  =============================  =============================
+``clk``   16,491     293.6 / 304.1 / 317.5          148.2 / 155.1 / 166.7
+``hclk``  109        147.9 / 149.4 / 150.7          71.8 / 74.4 / 76.0
+========  =========  =============================  =============================
+
+The registers behind the ports are kept near the mean arrival, so that a port budget means the same at
+each port. The 355 port registers of ``clk`` lie within 11.2 ps of the mean and the 109 of ``hclk``
+within 2.6 ps, at the worse of the two corners, against our bound of 30 ps. The eight SRAM clock pins
+arrive 0.2 to 8.6 ps after the ``clk`` mean at SS.
+
+The chip's tree must balance each block clock pin to the block's mean insertion delay, not to the pin
+itself. A chip register that talks to the block then sees its edge when the port registers see theirs,
+and the port budgets below apply unchanged. Each Liberty model gives the insertion at its corner as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, without derates, read here at a 20 ps rising
+transition on the pin. The flow loads only SS and FF, so the TT row is our insertion figure at TT.
+
+======  ===========================  ============================
+corner  ``clk`` min / max (ps)       ``hclk`` min / max (ps)
+======  ===========================  ============================
+SS      260.0 / 301.3                115.0 / 127.7
+TT      194.4 / 226.8                87.3 / 97.1
+FF      156.9 / 185.1                70.8 / 79.5
+======  ===========================  ============================
+
+Timing at the ports
+===================
+
+Budgets are the external delays of the functional constraints, counted from the mean clock arrival at
+the block's registers at each corner. An input budget is the time the chip may take after the edge to
+bring the input to the pin. An output budget is the time the chip's path from the pin to its capturing
+register may take, setup included. The clock uncertainties are 30 ps (setup) and 8 ps (hold) on ``clk``,
+and 75 ps for both on ``hclk``.
+
+===================  ==============================================  ========  ==========  ===========
+interface            ports                                           clock     input (ps)  output (ps)
+===================  ==============================================  ========  ==========  ===========
+ego-motion stream    ``ego_tvalid``, ``ego_tdata``, ``ego_tready``   ``clk``   450         450
+chirp strobe         ``chirp_start``                                 ``clk``   500
+map stream           ``map_tvalid``, ``map_tdata``, ``map_tlast``,   ``clk``   400         400
+                     ``map_tready``
+AHB-Lite             ``hresetn`` and ``ahb_*``                       ``hclk``  1,250       1,250
+scan chains 0 to 22  ``scan_in[22:0]``, ``scan_out[22:0]``           ``clk``   400         400
+scan chain 23        ``scan_in[23]``, ``scan_out[23]``               ``hclk``  1,000       1,000
+===================  ==============================================  ========  ==========  ===========
+
+The minimum delays are 0 throughout, so an input must not change before the edge, and hold at the chip's
+capturing register rests on the chip's path. The budgets assume a ``BUFx4_ASAP7_75t_L`` driving each
+input and 5 fF on each output. ``rst_n`` is not timed as data. Its path from the pin is bounded to 1 ns
+and has no hold check, because only its release is synchronized.
+
+Timing margins
+==============
+
+The sign-off slack check passed on run 07 in both modes. The functional mode gives the worst slacks
+below. The shift mode has the same hold figures and at least +636.3 ps of setup.
+
+======  ==========  =========
+corner  setup (ps)  hold (ps)
+======  ==========  =========
+SS      +75.2       +34.0
+TT      +278.0      +21.7
+FF      +336.8      +11.1
+======  ==========  =========
+
+The worst hold path at FF lies inside the bus bridge, on the ``hclk`` scan link from
+``command_wdata[12]`` to ``command_addr[3]``, where the flow reads +12.1 ps. The worst at a port is
++11.9 ps, from ``ahb_hsize[0]`` into its port register, and on ``clk`` it is +13.1 ps at
+``ego_tdata[38]``, each with the outside delay of 0 at the mean arrival. All include the hold
+uncertainty of their clock. The worst hold of the release run on this layout is (release run).
+
+Flat timing at the chip reads hold a few picoseconds worse than the block timed alone, so the routed
+hold repair aims at 10 ps on every end at FF. On its paths into and out of the block the chip must
+keep 6 ps of hold slack when it times with the Liberty models, or time the block flat from its netlist
+and SPEF.
+
+Resets
+======
+
+A reset of one domain alone leaves the other running (*Road-clutter engine specification*, section Resets).
+
+=============  =====================================================================================
+reset          behaviour
+=============  =====================================================================================
+``rst_n``      Asserted at any time and released through two ``clk`` flops. ``ego_tready`` and
+               ``map_tvalid`` fall at once and the core registers reset at the next ``clk`` edge, so
+               ``clk`` must run while ``rst_n`` is low. After the release the map is cleared for 256
+               cycles, and AHB accesses end in ERROR until the bridge's link is up, within 12 ``hclk``
+               cycles.
+``hresetn``    Synchronous to ``hclk``, low for at least two ``hclk`` edges and released on an ``hclk``
+               edge. While it is low ``ahb_hreadyout`` is high and no address phase is taken. The core
+               and the streams go on.
+=============  =====================================================================================
+
+No order between the two resets is required. At power-up both are held low with both clocks running.
+Software then waits until its accesses end in OKAY and the STATUS clear bit has fallen, and writes all
+2,048 patches before it sets the arm bit, because the tables are unknown after power-up.
+
+Clock crossings
+===============
+
+Each port belongs to one clock. Inside, ``clk`` and ``hclk`` meet only in the bus bridge, which carries
+each access by a four-phase handshake (*Road-clutter engine specification*, section Crossings):
+
+* the levels ``req``, ``link_clear``, ``ack`` and ``link_down``, each through a two-flop synchronizer,
+* the held command and response words, qualified by the synchronized ``req`` or ``ack``,
+* the release of ``rst_n`` through the reset synchronizer.
+
+Each of these paths is bounded by ``set_max_delay 1000 -ignore_clock_latency`` and has no hold check.
+In flat timing the chip must keep these bounds from the constraint views, and must not put ``clk`` and
+``hclk`` into asynchronous clock groups, which would remove them.
+
+Scan and test controls
+======================
+
+The block has 24 scan chains of 16,598 SDFH flops in all, stitched after placement and dealt again by
+clock leaf after the clock tree. The two reset synchronizer flops are not scanned. The SDFH output is QN,
+so a chain inverts at each stage. One load of 717 bits takes 3.6 us at 200 MHz.
+
+==================  =========  ===================================  =====================
+chains              clock      flops each                           ``scan_out`` inverted
+==================  =========  ===================================  =====================
+0 and 11            ``clk``    716                                  no
+1 to 10, 12 to 22   ``clk``    717                                  yes
+23                  ``hclk``   109, the bridge's ``hclk`` end       yes
+==================  =========  ===================================  =====================
+
+``scan_en`` opens all clock gates and selects the scan inputs. ``scan_mode`` lets ``rst_n`` assert the
+core reset directly, while its release still passes the two synchronizer flops. The chip must hold both
+low in functional operation. For shift both are high, both clocks run at 200 MHz and every port has a
+budget of 2.0 ns. The tester holds ``rst_n`` high while it shifts, because in scan mode a low ``rst_n``
+would reach ``ego_tready`` and ``map_tvalid``.
+
+Hand-off views
+==============
+
+``make views`` builds the views into ``build/views`` from the routed layout in ``build``.
+
+=============  ============================================  ===============================================
+view           files                                         made from
+=============  ============================================  ===============================================
+layout         ``clutter_engine.gds``                        the final GDS, each SRAM an empty cell
+abstract       ``clutter_engine.lef``                        the final LEF, checked against the ports
+timing models  ``clutter_engine_SS.lib``, ``_TT``, ``_FF``   the routed block, one corner a session
+netlist        ``clutter_engine.v``                          the routed netlist, without fillers and taps
+scan chains    ``clutter_engine.scan_chains.txt``            a trace of that netlist
+parasitics     ``clutter_engine_SS.spef``, ``_TT``, ``_FF``  extraction of the routed DEF
+constraints    ``clutter_engine_func_SS.sdc`` to ``_FF``,    each mode and corner, read back to equal slacks
+               ``clutter_engine_shift_SS.sdc`` to ``_FF``
+=============  ============================================  ===============================================
+
+Each model is written from the functional constraints with only its corner loaded, because with several
+corners the fast model took the slow clock-to-output and hid hold misses at the chip. The constraints
+are read without ``set_driving_cell``, whose delay would otherwise enter each arc from the clock ports
+and make hold at the chip look better than it is. The setup and hold checks of the models carry the
+block's derates, but their delay arcs do not, so the chip applies the block's 5% derates to the
+instance. The kit's extraction rules hold one model, so the three SPEF files are the same.
+
+A model arc more than 5 ps from flat timing fails the build. On run 07 the SS, TT and FF models differ
+from flat timing by at most 0.98, 0.33 and 0.47 ps, the largest at the latest ``map_tvalid`` output at SS
+(681.83 ps flat, 682.80 ps in the model).
+
+The SRAM has only a typical Liberty view, so its typical delays with a 10% derate stand in at SS and FF
+(a read takes about 240 ps against 218 ps typical). Setup and hold on SRAM read data, address and write
+data at SS and FF therefore rest on an estimate, in the block and in its models.
+
+Workload and power
+==================
+
+A chirp must end within 3,900 cycles, against a strobe every 4,000. The workload run takes 2,587 cycles
+in its worst chirp (the road rings over all Doppler bins) and 2,582 on the road scene, in the sign-off
+bench run on the RTL of commit ``0d1aa9b``, which run 07 uses unchanged.
+
+Idle power of standard cells must stay under 15% of full load, at TT over the workload's idle and
+full-load windows. Our figures come from simulated activity of the routed netlist of run 07 in zero
+delay, so they hold no glitch power. They are for one engine.
+
+===========================================  ==============  ==============
+figure at TT                                 full load (mW)  idle (mW)
+===========================================  ==============  ==============
+standard cells                               10.374          0.804
+SRAMs, Liberty power                         13.524          1.031
+SRAMs, configured figure (3 mW each)         24.0
+===========================================  ==============  ==============
+
+The idle to full ratio of the standard cells is 7.7%. The configured figure is the one the sign-off
+configuration gives each SRAM at full rate. The sign-off power check adds it to the Liberty power, so it
+counts the SRAMs twice, and its standard-cell figure agrees with ours. For the chip budget we count each
+SRAM once, at the larger configured figure: 34.4 mW an engine at full load, and about 138 mW for the
+four engines, of which 96 mW is the SRAM estimate.
