@@ -695,9 +695,9 @@ link takes hold buffers. On the layout of run 06 a trial of the second stitch cu
 leaves from 3,300 to 768 and the hold buffers from 3,625 to 2,538. The scan shift simulation reads the
 chain file written after the clock tree.
 
-* ``SCAN_CHAINS`` is 24. The placement run of commit ``668c048`` stitched 16,598 scan flops into 23
-  ``clk`` chains of 716 or 717 flops and one ``hclk`` chain of 109 flops, which runs from ``scan_in[23]``
-  to ``scan_out[23]``. One load shifts in 3.6 us at 200 MHz.
+* ``SCAN_CHAINS`` is 24. In run 07 the 16,598 scan flops form 23 ``clk`` chains of 716 or 717 flops and
+  one ``hclk`` chain of 109 flops, which runs from ``scan_in[23]`` to ``scan_out[23]``. One load shifts in
+  3.6 us at 200 MHz.
 * The two ``reset_sync`` flops have an asynchronous set and are not scanned.
 * The SDFH output is QN, so a chain inverts at every stage.
 * ``scan_en`` opens all clock gates. In scan mode ``rst_n`` asserts ``core_reset`` directly (see Resets).
@@ -986,16 +986,16 @@ At most 20 entries can wait ahead of it and the bank selects two in every frame,
 42 x 12,285 = 515,970, below 2\ :sup:`19`, and bits 5 to 10 of its high part stay zero. A fault that
 only clears one of these bits cannot reach the map, and no run can find it.
 
-On the routed layout of run 06, the sign-off command ran every bench run on the synthesized and the
-routed netlist from three random starts and from all ones, and all passed. Its power check and clock
-check judge the workload's power, clock-pin slew and port-register arrival. The project's own scripts
-add the rest (run record Columns of SRAMs):
+On the routed layout of run 07, the release run of the sign-off command ran every bench run on the
+synthesized and the routed netlist from three random starts and from all ones, and all passed. Its
+power check and clock check judge the workload's power, clock-pin slew and port-register arrival. The
+project's own scripts add the rest (run record Facing pairs on the south edge):
 
 * the scan shift simulation of the routed netlist, which shifts its own pattern through all 24 chains
   and compares every bit at ``scan_out``;
 * the four-state reset simulation, in which the six control outputs are known from the second cycle
   after both resets;
-* the idle-to-full ratio of standard-cell power at TT, 8.1%, from simulated activity of the routed
+* the idle-to-full ratio of standard-cell power at TT, 7.7%, from simulated activity of the routed
   netlist in the workload's two windows, and 99.8% of flops behind clock gates;
 * the SLVT share (none), the insertion delay and spread of each clock, and the utilization.
 

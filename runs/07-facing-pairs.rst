@@ -101,6 +101,48 @@ a pair. The tail now moves towards the port until an even number of inverters re
 ``04460d1``), and this build passes the workload at gate level, the proof (``make equiv-route``) and the
 scan shift through all 24 chains, whose cut-chain test fails on chain 7 alone.
 
+Two power figures
+-----------------
+
+On run 06, the project's power script gave 9.702 mW of standard-cell power in the full-load window at
+TT, and the sign-off command 47.44 mW in all, which had been read as 24 mW of configured SRAM power and
+about 23.4 mW of logic. That reading was wrong. The sign-off command adds the configured 3 mW of each
+SRAM to the SRAM's Liberty power instead of using it in its place, so its macro figure is 13.69 +
+24 = 37.69 mW, and its clock, sequential and combinational groups add up to 9.754 mW of standard cells::
+
+    "power_mw": 47.440351040117015,
+    "macro_power_mw": 37.685952639207244,
+
+The two analyses read the same layout and window. We moved the project's analysis to the sign-off
+command's inputs one at a time and compared every instance. Its parasitics (185.49 pF in all, against
+200.58 pF from the router's extraction) took 0.116 mW off the standard cells. Its two-state activity,
+in which the SRAM read data toggles where the four-state netlist run leaves it unknown, added 0.123 mW.
+Its copy of the SRAM view, whose read arc is combinational, let the read port take the simulated
+activity (0.162 mW on the SRAMs, 0.045 mW in the cells behind them). After the last step every instance
+matched the sign-off command's table to 1e-13 W. The project's idle figure counts the clock tree from the
+root to the gates at the full clock rate, the 574 gates and leakage, so the script was not wrong. It now
+refuses a figure when fewer than 99% of the connected pins took the simulated activity, and writes each
+window's instance table, from which ``make power-groups`` groups the cells by the netlist's clock nets.
+
+The table below is this layout's, from ``make power-groups`` in the release run (full-load and idle
+windows of the workload at TT, mW). The difference column is the sign-off command less the project, for
+the full window, and the standard cells differ by 0.2%. The idle figure counts the clock tree from the
+root to the gates at the full rate, the gates and leakage, and comes to 7.7% of full load.
+
+=============================  ======  ============  =======  =============  =======  ============  =======  ==========
+Group                          Cells   project full  leakage  sign-off full  leakage  project idle  leakage  difference
+=============================  ======  ============  =======  =============  =======  ============  =======  ==========
+Clock tree, root to the gates      28        0.1708   0.0001         0.1712   0.0001        0.1708   0.0001     +0.0004
+Clock tree, after the gates       738        3.1027   0.0028         3.0857   0.0028        0.2225   0.0039     -0.0169
+Clock gates                       574        0.8553   0.0045         0.8392   0.0045        0.0360   0.0043     -0.0162
+Flip-flops                      16600        2.8158   0.0479         2.8433   0.0480        0.1813   0.0480     +0.0275
+Other logic                     94768        3.4296   0.1057         3.4567   0.1055        0.1930   0.1173     +0.0271
+Standard cells                 112708       10.3742   0.1609        10.3961   0.1608        0.8036   0.1736     +0.0219
+SRAM, Liberty power                 8       13.5242   1.0312        13.7046   1.0312        1.0312   1.0312     +0.1804
+SRAM, configured figure             8        0.0000   0.0000        24.0000   0.0000        0.0000   0.0000    +24.0000
+Total                                       23.8983   1.1921        48.1007   1.1920        1.8348   1.2048    +24.2023
+=============================  ======  ============  =======  =============  =======  ============  =======  ==========
+
 Hold margin
 -----------
 
@@ -125,3 +167,67 @@ Flow's timer, both corners loaded, propagated clocks, parasitics from the routes
 The worst setup path runs from lane 2's stage-1 control into lane stage 2, as in run 06. The worst
 merge-entry endpoint has +78.4 ps and the worst SRAM write data +70.9 ps. The floorplan check passes
 with the ports on their edges, and a map port moved to the north edge fails its pins check.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a clean clone of commit ``969ccbc``, with an empty build
+folder. It synthesized, built this layout again (the same figures as above to the last digit), and ran
+the sign-off command with five jobs in 103 minutes, then the project's checks and the views::
+
+    PASS  slack        39 of 39 items passed, 2673 s
+    PASS  power        4 of 4 items passed, 2698 s
+    PASS  ir           2 of 2 items passed, 3505 s
+    PASS  clocks       16 of 16 items passed, 4814 s
+    PASS  gatesim      14 of 14 items passed, 5125 s
+    PASS  drc          3 of 3 items passed, 5977 s
+            note: the deck ran on 105 of the die's 522 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 6179 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS clutter_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+=====================================  ====================  ====================
+figure (sign-off)                      run 06                this run
+=====================================  ====================  ====================
+setup, func, SS / TT / FF              +87.4 / +278.1 /      +75.2 / +278.0 /
+                                       +352.4 ps             +336.8 ps
+hold, func, SS / TT / FF               +26.7 / +15.6 /       +34.0 / +21.7 /
+                                       +8.2 ps               +11.1 ps
+setup, shift, SS                       +715.9 ps             +636.3 ps
+port skew / clock-pin slew at TT       12.9 ps / 42.3 ps     14.2 ps / 40.0 ps
+clk skew                               28.8 ps               25.9 ps
+static IR drop, VDD / VSS              0.31% / 0.25%         0.42% / 0.45%
+power at TT, full window               47.44 mW              48.10 mW
+wire length                            1,076,594 um          1,087,436 um
+mutants                                29 of 30, 19 of 20    30 of 30, 19 of 20
+coverage, lines / branches             99.4% / 99.3%         99.4% / 99.3%
+=====================================  ====================  ====================
+
+The worst setup path at SS runs from lane 2's stage-1 control into lane stage 2, as in run 06. The worst
+hold end at FF is an ``hclk`` scan link inside the bridge (``command_wdata[12]`` into
+``command_addr[3]``), at +11.1 ps in both modes; the worst input port at FF has +11.9 ps. The IR drop is
+under the block's share of 1.0%, and the goal on ``ir_drop_pct`` passed. The recorded figures of
+``runs/signoff.csv`` came from a scoped run on the layout of ``04460d1``, before the hold target, and
+this run's lie within 2% of them.
+
+The project's checks after the command, from the same build::
+
+    EQUIVALENT (exit 0): ... mode replace ...     (placed netlist against the RTL)
+    EQUIVALENT (exit 0): ... mode settled ...     (routed netlist against the placed one)
+    scan_shift: 24 of 24 chains pass
+    test-scan-shift: pass, the check failed on chain 7 alone
+    reset_four_state: 6 of 6 control outputs known after reset
+    idle_power_ratio 0.077 <=0.15 pass
+    gated_flops_share 0.9983 >=0.92 pass
+    slvt_share 0.0000 <=0.25 pass
+    clock_clk_port_offset_ps 11.2 <=30 pass
+    clock_hclk_port_offset_ps 2.6 <=30 pass
+    signal_pins 477 netlist_ports 477 on_outline 477 layers M4 M5      (LEF abstract)
+    supply_pins VDD:26 VSS:26 on M7
+    scan_chains 24 flops 16598 of 16598 length 109 to 717               (chains traced in the netlist)
+    worst_difference_ps 0.98, bound_ps 5.0, result passed              (Liberty models against flat timing)
+    total_ours_pf 182.6650, total_reference_pf 182.6650                (SPEF against sign-off's)
+
+Not run: the sign-off command's DRC deck on the other 417 windows, and flat timing of four engines at a
+chip top, which the chip team owns (see *Road-clutter engine integration*).
