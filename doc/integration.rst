@@ -228,6 +228,15 @@ and make hold at the chip look better than it is. The setup and hold checks of t
 block's derates, but their delay arcs do not, so the chip applies the block's 5% derates to the
 instance. The kit's extraction rules hold one model, so the three SPEF files are the same.
 
+Each constraint file, read back with the netlist and SPEF, gives the slacks of the session that wrote
+it. At SS these equal the sign-off command's within 0.7 ps, but at TT and FF the place-and-route timer
+picks the port budgets' reference register and times an output's budget differently from the sign-off
+timer. On the layout of run 06 it read setup at TT +249.6 ps against +278.1 ps, and the output hold of
+``ahb_hresp`` at FF +3.4 ps against +14.3 ps. This is not resolved, so the chip should take the TT and
+FF port budgets from the SS file's delays or from the interface document. The abstract's M5 obstruction
+covers the whole outline around the north and south pins, and access to them from the chip's routes
+has not been tried.
+
 A model arc more than 5 ps from flat timing fails the build. On run 07 the SS, TT and FF models differ
 from flat timing by at most 0.98, 0.33 and 0.47 ps, the largest at the latest ``map_tvalid`` output at SS
 (681.83 ps flat, 682.80 ps in the model).
