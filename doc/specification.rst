@@ -361,13 +361,15 @@ Merge entries
 -------------
 
 Each bank has a merge buffer of ``ENTRIES`` entries, allocated and served in order as a circular buffer.
-An entry holds a word address (8 bits), four partial sums and its state. The largest sum one bin can
-collect in a chirp is 6,144 x 4,095 = 25,159,680, below 2\ :sup:`25`, so a 25-bit partial sum cannot wrap.
+An entry holds a word address (8 bits), four partial sums and its state. A partial sum is as wide as the
+most that one bin can collect while its entry merges: 19 bits at three lanes and 22 entries (see Merge
+sum width).
 
-A partial sum is kept as a 14-bit low part, an 11-bit high part and one pending carry. The stored value is
+A partial sum is kept as a 14-bit low part, a 5-bit high part and one pending carry. The stored value is
 (high + carry) 2\ :sup:`14` + low. A merge adds only into the low part and keeps its carry, which the next
 update adds into the high part, so the entry adder is 14 bits long. The low part is as wide as a slot sum,
-which holds 3 x 4,095 at three lanes. The sums go to the bank with the pending carries added.
+which holds 3 x 4,095 at three lanes. The sums go to the bank with the pending carries added, and the
+bank widens them to 32 bits for its saturating add.
 
 Taking requests
 ---------------
@@ -473,6 +475,83 @@ than data multiplexers. A stall gate covers at most 32 flops, and the stall reac
 enables, of which 352 are on merge entries. A simpler rule that stalls whenever any bank has fewer than
 ``LANES`` free entries could be decided a cycle early, and is the fallback if the path fails with the
 clock tree. It costs ``LANES`` entries of depth.
+
+Merge sum width
+---------------
+
+Release 1.0 kept 25-bit partial sums, enough for a whole chirp on one bin. An entry merges only for a
+bounded number of cycles, and the bits above that bound never changed: bits 5 to 10 of every high part,
+about 2,100 flops, and the reason why one drawn mutant of the sign-off run survived (see Verification).
+Release 1.1 derives the width from the parameters instead. ``clutter_pkg`` computes it with the same
+formulas, so another ``LANES`` or ``ENTRIES`` gets a safe width.
+
+Here cycle *k* is the cycle that starts at edge *k*. An entry allocated at edge *e* takes its first addend
+in cycle *e* - 1, and its last in its read cycle *s*, the cycle after the edge *s* that selects it (see
+Bank engine). Its span is the number of cycles from the first to the last, *s* - *e* + 2. A stall cycle
+counts in the span, though it adds nothing.
+
+**Most per cycle.** Each lane issues at most one request per cycle, for one bin of one word, with an
+amplitude of at most 4,095 (``AMPLITUDE_MAX``): a direct path's amplitude is 12 bits, and a reflector
+path's product is scaled back to 12 bits and is smaller. The bank request register holds one slot per
+word, with equal words of a cycle already combined, so one bin of one entry takes at most ``LANES`` x
+4,095 in a cycle, which is why a slot sum is ``SLOT_BITS`` = ceil(log2(``LANES`` x 4,095 + 1)) wide.
+
+**Selections waited for.** Let *n* be the number of selections that the entry waits for, its own
+included: the entries ahead of it in the ring that are not yet selected, plus one. At the allocating
+decision the ring holds, besides the new entry and the *n* - 1 ahead of it, the two entries of the
+current frame that are selected and not yet written. Each frame's entries stay occupied up to their
+write edges (*s* + 3 and *s* + 4), and the next pair of selections comes at edges *s* + 4 and *s* + 5, so
+at every phase of the frame two selected entries hold their places at the edge that allocates.
+Allocation needs a free entry (see Stall), so *n* <= ``ENTRIES`` - 2.
+
+**Cycles waited.** Selection edges come in pairs on adjacent edges, one pair per four-cycle frame, and at
+every selection edge that follows the allocation the oldest waiting entry is taken, since the entry
+itself is waiting. So the entry is selected at the *n*-th selection edge after *e*. The longest wait
+starts at the second edge of a pair: the *n*-th selection edge then falls at *e* + 2 *n* for even *n*
+and *e* + 2 *n* + 1 for odd *n*. Allocation at the other three phases gives 1 to 2 cycles less.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Figure
+     - Value
+   * - longest span (``merge_span``)
+     - 2 ``ENTRIES`` - 2 for even ``ENTRIES``, 2 ``ENTRIES`` - 1 for odd: 42 cycles at 22 entries
+   * - most per bin and cycle
+     - ``LANES`` x 4,095: 12,285 at three lanes
+   * - largest bin sum
+     - 42 x 12,285 = 515,970 at three lanes (687,960 at four, 859,950 at five)
+   * - partial sum width (``merge_sum_bits``)
+     - ceil(log2(largest bin sum + 1)): 19 bits at three lanes, 20 at four and five
+
+The bound holds from a core reset, in every state and mode of the function.
+
+* Stalls. A stall freezes allocation and merges but not the bank engines, so selections go on at every
+  frame and a stall only removes addends from the span.
+* Map back-pressure. ``map_tready`` acts only in OUT, which the sequencer enters once every merge buffer
+  is empty. The overrun of a strobe changes no state of the buffers.
+* Update mode. Selections happen only in RUN and DRAIN. Lanes issue requests only in RUN and in the few
+  DRAIN cycles that empty their pipelines, and DRAIN ends only with every buffer empty, so no entry waits
+  outside the two states. The frame counters of all banks restart at phase 0 with RUN.
+* AHB access to a bank. An access is accepted only while the sequencer is IDLE and is issued only in a
+  cycle that the bank engine leaves free (see Accumulator access). Selection never waits for it, also when
+  it comes during a chirp or against a strobe, and an accumulator word that it writes reaches only the
+  bank's 32-bit saturating add, never an entry.
+* Core reset in mid-chirp. The ring state, the open and valid bits and the frame counters return to
+  reset, and every entry's sums and carries are loaded afresh when it is next allocated. The span counts
+  again from the first allocation after the reset.
+* Fabric reset. It returns only the bridge's ``hclk`` end to idle. The core end finishes or drops its
+  access as in Resets, and the merge buffers are not touched.
+* Scan mode. Shifting loads any state into the entries, their ring pointers and the free counts, and
+  capture cycles run the logic from it, so the bound does not hold in scan mode. Function resumes only
+  after a core reset, which ``rst_n`` asserts directly in scan mode (see Resets), and the bound holds from
+  there.
+
+For simulation only, each merge buffer carries two assertions, outside synthesis: an entry that is
+still open in a cycle past its span of ``merge_span`` cycles fails, and so does a bin whose exact sum,
+kept beside the entry, passes 2\ :sup:`SUM_BITS` - 1. Each prints the longest span and the largest bin
+sum of a written entry whenever they grow.
 
 Merge-buffer sizing
 -------------------
