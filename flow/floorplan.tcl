@@ -20,18 +20,12 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $sram_area) / $core_utilization}]
-
-# The die is 1.6 wide by 1 high, and the core inside its margin takes the
-# area: (1.6 h - 2 margin)(h - 2 margin) = core_area, solved for the height h.
+# The outline was fixed at the RTL freeze of release 1.0, from that netlist's
+# area at the starting utilization and the aspect ratio, and later netlists
+# keep it.
 set margin $core_margin
-set linear [expr {2.0 * $margin * ($aspect_ratio + 1.0)}]
-set constant [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {($linear + sqrt($linear * $linear - 4.0 * $aspect_ratio * $constant)) / (2.0 * $aspect_ratio)}]
-set rows [expr {2 * round(($die_height - 2.0 * $margin) / (2.0 * $row_height))}]
-set sites [expr {round(($aspect_ratio * $die_height - 2.0 * $margin) / $site_width)}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {$sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
 set die_width [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 

@@ -7,8 +7,10 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set dont_use_cells $::env(DONT_USE_CELLS)
 
 # FLOORPLAN
-set core_utilization 0.54
+set core_utilization 0.54                ;# at the RTL freeze of release 1.0, which set the outline
 set aspect_ratio 1.6
+set core_rows 634                       ;# 171.180 um, fixed at that freeze
+set core_sites 5118                     ;# 276.372 um
 set core_margin 2.16                    ;# die edge to core, room for the pins
 set row_height 0.27
 set site_width 0.054

@@ -47,13 +47,18 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE AND UTILIZATION
-# The die follows from the synthesized area at the starting utilization, and
-# the placed cells must still leave room for the clock tree and timing repair.
+# The die is the outline fixed at the RTL freeze, the synthesized area may not
+# fill more of its core than the starting utilization did then, and the placed
+# cells must still leave room for the clock tree and timing repair.
 set problems {}
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set ratio [expr {$die_width / $die_height}]
+if {[$core dx] != $core_sites * round($site_width * $dbu) || [$core dy] != $core_rows * round($row_height * $dbu)} {
+  lappend problems [format "core is %.3f by %.3f um, not the outline fixed at the freeze" \
+    [um [$core dx]] [um [$core dy]]]
+}
 if {abs($ratio - $aspect_ratio) > 0.01 * $aspect_ratio} {
   lappend problems [format "die is %.3f by %.3f um, ratio %.3f" $die_width $die_height $ratio]
 }
@@ -69,7 +74,7 @@ while {[gets $netlist line] >= 0} {
 }
 close $netlist
 set start_utilization [expr {$synth_area / $core_area}]
-if {abs($start_utilization - $core_utilization) > 0.005} {
+if {$start_utilization > $core_utilization + 0.005} {
   lappend problems [format "synthesized area fills %.1f%% of the core" [expr {100.0 * $start_utilization}]]
 }
 set placed_area 0.0
