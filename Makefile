@@ -181,7 +181,7 @@ bench:
 # --record.
 SIGNOFF_JOBS ?= 5
 SIGNOFF_FLAGS ?=
-ROUTED_CHECKS := equiv-route scan-shift test-scan-shift reset-state test-reset-state figures test-figures \
+ROUTED_CHECKS := bound-checks equiv-route scan-shift test-scan-shift reset-state test-reset-state figures test-figures \
   power-groups views views-spef-compare
 
 signoff: final
@@ -195,7 +195,7 @@ signoff: final
 # CONTINUOUS INTEGRATION
 # Every step runs even after one has failed, so that a run shows every fault.
 # The steps after place need its layout, and fail without running if it failed.
-CI_STEPS := bench place equiv early check
+CI_STEPS := bench bound-checks place equiv early check
 
 ci: tools-present
 	@passed=0; failed=0; placed=yes; \
@@ -235,6 +235,7 @@ FORCE:
 # FIGURES OF THE ROUTED LAYOUT
 # The include reads the kit and testbench settings above.
 include tools/figures.mk
+include tools/bound.mk
 
 # HAND-OFF VIEWS
 include tools/views.mk

@@ -5,7 +5,11 @@ Design review
 The architecture plan was reviewed before any design work (R1 to R12). The design was reviewed again
 after the bridge handshake and the merge-buffer depth changed (S1 and S2), and S3 was found while the
 bridge was specified. The floorplan was reviewed again when the SRAMs moved to the south edge to give
-the ports back their required edges (F1 to F4), on the trial layout of that floorplan. Each row gives the failing case, its severity, the fix and what covers it. A test
+the ports back their required edges (F1 to F4), on the trial layout of that floorplan. For release 1.1 the
+derivation of the merge sum width and the planned RTL change were reviewed before the RTL changed, by a
+reviewer who had only the requirements, the specification and the plan, and who tried to break the span
+bound with cycle-by-cycle cases (B1 to B7). Each row gives the failing case, its severity, the fix and
+what covers it. A test
 is named once it exists, and until then the last column says what is planned. The bench runs are those
 of *Road-clutter engine specification*, section Verification, and all seven pass in the sign-off bench run
 on the RTL of commit ``0d1aa9b``. The Murphi runs are those of *Models*, section Murphi model.
@@ -187,3 +191,64 @@ on the RTL of commit ``0d1aa9b``. The Murphi runs are those of *Models*, section
        for ``hclk``), and the project's clock figures hold 30 ps. The channels are 20.49 um with the
        0.074 um gap of F1, as the specification's Macro placement table gives.
      - Run record Facing pairs on the south edge: port-register offsets at SS.
+   * - B1
+     - The derivation assumed that both selections of the last pair are taken when an entry is allocated.
+       A buffer that ran empty and refills within four cycles breaks that: at three lanes and 12 entries
+       nothing waits at edges *s* and *s* + 1, three new words arrive in each of cycles *s* to *s* + 3,
+       and the last of them waits for 11 selections, a span of 23 cycles against a formula of 22. The
+       span assertion would fire on legal input and a smaller width could wrap.
+     - medium
+     - The derivation adds the case of an idle selection: the waiting entries were then all allocated in
+       the last four edges, at most 4 ``LANES`` - 1 ahead, a span of at most 8 ``LANES`` - 1.
+       ``merge_span`` takes the larger of the two cases. At 22 entries the full-ring case binds for three
+       to five lanes, so the width stays 19 bits at three lanes.
+     - Specification, section Merge sum width. The review's own exhaustive search of the ring rules
+       found the longest spans 23, 31 and 39 cycles at (3, 12), (4, 16) and (5, 20) lanes and entries,
+       which the new formula gives, and 42 at 22 entries for three to five lanes. ``make bound-checks``:
+       ``test=hot`` reaches 42 cycles with no assertion, on release 1.1's RTL.
+   * - B2
+     - The derivation said that the phases other than the second edge of a pair give 1 to 2 cycles less.
+       At even depths an entry allocated at the first edge of a pair, with 20 ahead, is read 40 cycles
+       later, also a span of 42.
+     - minor
+     - Corrected: both edges of a pair reach the longest span at even depths.
+     - Specification, section Merge sum width.
+   * - B3
+     - The plan did not say whether an entry is open in its read cycle. If not, the span assertion would
+       fire two cycles late and the sum check would miss the read cycle's addend.
+     - minor
+     - None needed in the RTL: the open bit clears at the end of the read cycle. The specification and
+       the assertion's comment now say so, and the exact sum follows the entry's merge enable.
+     - ``make bound-checks``: the planted fault of a bank that selects once a frame fails the span
+       assertion, and the hot run reaches 42 with none.
+   * - B4
+     - The assertions were never seen to fail, ``$error`` need not end a run, and nothing checked that the
+       hot run reaches the bound.
+     - minor
+     - ``make bound-checks`` (in CI) plants the sum width cut by one bit and a bank that selects once a
+       frame, each of which must fail ``test=hot`` with its own assertion, and fails unless the hot run on
+       the real RTL passes and reaches a span of 42. A failed assertion ends the simulator's run with an
+       error and fails the sign-off command's bench run.
+     - ``make bound-checks``: both faults caught; hot run: span 42 of 42, bin sum 514,626 of 524,287.
+   * - B5
+     - The specification's area, stall and scan figures still described 25-bit entries, and gave
+       ``slot_sum`` as 14 bits where five lanes need 15.
+     - minor
+     - The figures name their release, and the release 1.1 figures are added.
+     - Specification, sections Unit connections, Stall, Area and Scan.
+   * - B6
+     - "Bit-exact at every port" does not hold in shift mode, since the chains are about 2,200 flops
+       shorter. The reset after scan is stated but nothing in the block enforces it, and the bound holds
+       only from a reset.
+     - minor
+     - The claim is for functional mode. The integration notes ask the chip to pulse ``rst_n`` after scan
+       and before the next chirp.
+     - Integration notes, section Scan. Specification, section Merge sum width.
+   * - B7
+     - The stall rules did not say whether an entry closes in its read cycle during a stall, or whether
+       the registered word matches follow. The bound's "a stall only removes addends" needs the first.
+     - minor
+     - Stated: in a stall the matches hold and an entry still closes in its read cycle; a match to a
+       closed entry no longer hits. This is the design as built since release 1.0.
+     - Specification, section Stall. Murphi model, whose bank pipeline advances in stall cycles (good
+       run passes), and bench run ``test=stress``.

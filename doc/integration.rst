@@ -203,6 +203,10 @@ low in functional operation. For shift both are high, both clocks run at 200 MHz
 budget of 2.0 ns. The tester holds ``rst_n`` high while it shifts, because in scan mode a low ``rst_n``
 would reach ``ego_tready`` and ``map_tvalid``.
 
+After a scan test the chip must reset the core with ``rst_n``, as after power-up, before the next chirp.
+Shifting leaves any state in the merge buffers, and their bounds (*Road-clutter engine specification*,
+section Merge sum width) hold only from a core reset. Nothing in the block enforces this reset.
+
 Hand-off views
 ==============
 

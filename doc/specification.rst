@@ -289,9 +289,9 @@ the table says otherwise.
      - ``request_bank[3:0]`` (one-hot, zero for no request), ``request_word[7:0]``, ``request_bin[1:0]``,
        ``request_amplitude[11:0]``
    * - ``request_combine`` to merge
-     - ``slot_bank[3:0]``, ``slot_word[7:0]`` and four 14-bit bin sums ``slot_sum`` for each slot, and
-       ``next_bank`` (the slot banks of the next cycle, not registered), from which each merge buffer
-       registers its word matches a cycle ahead
+     - ``slot_bank[3:0]``, ``slot_word[7:0]`` and four bin sums ``slot_sum`` of ``SLOT_BITS`` (14 bits
+       at three lanes) for each slot, and ``next_bank`` (the slot banks of the next cycle, not
+       registered), from which each merge buffer registers its word matches a cycle ahead
    * - merge to all stalled units
      - ``full[3:0]``, one term a bank, not registered. Each unit forms the stall from them itself.
    * - merge and bank
@@ -456,8 +456,10 @@ occupied from its allocation up to and including its write cycle. The stall is t
 terms.
 
 In a stall cycle no merge buffer takes anything, including a bank that has room. The lane registers, the
-bank request register, the fetch's dealing, the patch and path counters and all merge-entry updates hold.
-The bank engines, the SRAM read capture, entry release after a write and the chirp cycle counter run on.
+bank request register, the fetch's dealing, the patch and path counters, the registered word matches and
+all merge-entry updates hold. The bank engines, the SRAM read capture, the closing of an entry in its read
+cycle, entry release after a write and the chirp cycle counter run on. A match to an entry that closed
+during the stall no longer hits, so the slot takes a new entry once the stall ends.
 Because all buffers hold, the frozen slots present the same requests again in the next cycle and no
 request is counted twice.
 
@@ -472,7 +474,8 @@ meet it the decision starts from registers only.
 
 Each stalled unit forms its own OR of the four full terms, and the stall drives clock gate enables rather
 than data multiplexers. A stall gate covers at most 32 flops, and the stall reaches about 410 gate
-enables, of which 352 are on merge entries. A simpler rule that stalls whenever any bank has fewer than
+enables, of which 352 are on merge entries (release 1.0; 322 and 264 with the 88-bit entries of release
+1.1). A simpler rule that stalls whenever any bank has fewer than
 ``LANES`` free entries could be decided a cycle early, and is the fallback if the path fails with the
 clock tree. It costs ``LANES`` entries of depth.
 
@@ -497,18 +500,31 @@ word, with equal words of a cycle already combined, so one bin of one entry take
 4,095 in a cycle, which is why a slot sum is ``SLOT_BITS`` = ceil(log2(``LANES`` x 4,095 + 1)) wide.
 
 **Selections waited for.** Let *n* be the number of selections that the entry waits for, its own
-included: the entries ahead of it in the ring that are not yet selected, plus one. At the allocating
-decision the ring holds, besides the new entry and the *n* - 1 ahead of it, the two entries of the
-current frame that are selected and not yet written. Each frame's entries stay occupied up to their
-write edges (*s* + 3 and *s* + 4), and the next pair of selections comes at edges *s* + 4 and *s* + 5, so
-at every phase of the frame two selected entries hold their places at the edge that allocates.
-Allocation needs a free entry (see Stall), so *n* <= ``ENTRIES`` - 2.
+included: the entries ahead of it in the ring that are not yet selected, plus one. Selection edges come
+in pairs on adjacent edges, one pair per four-cycle frame, so the four edges *e* - 3 to *e* hold exactly
+two of them. An entry selected at edge *y* is written at edge *y* + 3, so the entries selected at those
+two edges still count as occupied in the free count that decides the allocation at edge *e*.
 
-**Cycles waited.** Selection edges come in pairs on adjacent edges, one pair per four-cycle frame, and at
-every selection edge that follows the allocation the oldest waiting entry is taken, since the entry
-itself is waiting. So the entry is selected at the *n*-th selection edge after *e*. The longest wait
-starts at the second edge of a pair: the *n*-th selection edge then falls at *e* + 2 *n* for even *n*
-and *e* + 2 *n* + 1 for odd *n*. Allocation at the other three phases gives 1 to 2 cycles less.
+* Both selections of the pair were taken. The ring then holds the new entry, the *n* - 1 ahead of it and
+  the two selected entries, and allocation needs a free entry (see Stall), so *n* <= ``ENTRIES`` - 2.
+* One of them, at edge *x*, found no entry waiting. Every entry that waits at *e* was then allocated at
+  edges *x* to *e*, at most four edges of ``LANES`` entries each, and an entry allocated at *x* is taken
+  by the other selection of the pair if that comes later. So *n* <= 4 ``LANES`` - 1. This is the case of
+  a buffer that ran empty and refilled within four cycles, as at the start of RUN or between two rings.
+
+**Cycles waited.** At every selection edge after the allocation the oldest waiting entry is taken, since
+the entry itself waits, so the entry is selected at the *n*-th selection edge after *e*. From the second
+edge of a pair, the *n*-th selection edge falls at *e* + 2 *n* for even *n* and *e* + 2 *n* + 1 for odd
+*n*; from the first edge, at *e* + 2 *n* and *e* + 2 *n* - 1. The other two phases give one or two cycles
+less. The span is therefore at most 2 *n* + 3, and 2 *n* + 2 for even *n*:
+
+* with both selections taken, 2 ``ENTRIES`` - 2 for even ``ENTRIES`` and 2 ``ENTRIES`` - 1 for odd, 42
+  cycles at 22 entries, reached from either edge of a pair;
+* with one idle, at most 8 ``LANES`` - 1, 23 cycles at three lanes (*n* = 11, from the first edge of a
+  pair).
+
+``merge_span`` takes the larger of the two. The second case binds only when ``ENTRIES`` <= 4 ``LANES``,
+which no configuration of the chirp budget uses.
 
 .. list-table::
    :header-rows: 1
@@ -517,18 +533,25 @@ and *e* + 2 *n* + 1 for odd *n*. Allocation at the other three phases gives 1 to
    * - Figure
      - Value
    * - longest span (``merge_span``)
-     - 2 ``ENTRIES`` - 2 for even ``ENTRIES``, 2 ``ENTRIES`` - 1 for odd: 42 cycles at 22 entries
+     - the larger of 2 ``ENTRIES`` - 2 (even ``ENTRIES``) or 2 ``ENTRIES`` - 1 (odd) and 8 ``LANES``
+       - 1: 42 cycles at three lanes and 22 entries, and at four and five lanes as well
    * - most per bin and cycle
      - ``LANES`` x 4,095: 12,285 at three lanes
    * - largest bin sum
      - 42 x 12,285 = 515,970 at three lanes (687,960 at four, 859,950 at five)
    * - partial sum width (``merge_sum_bits``)
-     - ceil(log2(largest bin sum + 1)): 19 bits at three lanes, 20 at four and five
+     - ceil(log2(largest bin sum + 1)): 19 bits at three lanes, 20 at four and five. The low part is
+       ``SLOT_BITS`` wide (14, 14 and 15 bits) and the high part holds the rest (5, 6 and 5 bits).
+
+A reflector path's amplitude is at most 4,095 x 255 / 256 = 4,079, and a bin reaches 42 full-amplitude
+addends only if all three paths of each patch land on it, so the bound is not reached exactly: the hot
+run reaches a span of 42 cycles and a bin sum of 514,626 (see Verification).
 
 The bound holds from a core reset, in every state and mode of the function.
 
-* Stalls. A stall freezes allocation and merges but not the bank engines, so selections go on at every
-  frame and a stall only removes addends from the span.
+* Stalls. A stall freezes allocation, merges and the registered word matches, but not the bank
+  engines, and an entry still closes in its read cycle (see Stall). Selections go on at every frame, so
+  a stall only removes addends from the span.
 * Map back-pressure. ``map_tready`` acts only in OUT, which the sequencer enters once every merge buffer
   is empty. The overrun of a strobe changes no state of the buffers.
 * Update mode. Selections happen only in RUN and DRAIN. Lanes issue requests only in RUN and in the few
@@ -544,14 +567,20 @@ The bound holds from a core reset, in every state and mode of the function.
 * Fabric reset. It returns only the bridge's ``hclk`` end to idle. The core end finishes or drops its
   access as in Resets, and the merge buffers are not touched.
 * Scan mode. Shifting loads any state into the entries, their ring pointers and the free counts, and
-  capture cycles run the logic from it, so the bound does not hold in scan mode. Function resumes only
-  after a core reset, which ``rst_n`` asserts directly in scan mode (see Resets), and the bound holds from
-  there.
+  capture cycles run the logic from it, so the bound does not hold in scan mode, and nothing in the
+  block enforces a reset after it. The chip must pulse ``rst_n`` after scan and before the next chirp
+  (*Integration notes*, section Scan), and the bound holds from that reset. Scan chains are also shorter
+  than in release 1.0, so the two releases agree at the ports in functional mode only.
 
-For simulation only, each merge buffer carries two assertions, outside synthesis: an entry that is
-still open in a cycle past its span of ``merge_span`` cycles fails, and so does a bin whose exact sum,
-kept beside the entry, passes 2\ :sup:`SUM_BITS` - 1. Each prints the longest span and the largest bin
-sum of a written entry whenever they grow.
+For simulation only, each merge buffer carries two assertions, outside synthesis. An entry is open from
+its allocating edge through its read cycle. One that is still open in a cycle past its span of
+``merge_span`` cycles fails, and so does a bin whose exact sum, kept beside the entry from its merge
+enable, passes 2\ :sup:`SUM_BITS` - 1. The buffer prints the longest span and the largest bin sum of a
+written entry whenever they grow. A failed assertion ends a simulator run with an error, and a bench run
+with an error fails in the sign-off command. ``make bound-checks`` runs ``test=hot`` on the RTL, which
+must pass and reach the longest span, and on two planted faults in copies of the RTL, each of which
+must fail with its own assertion: the sum width cut by one bit, and a bank that selects only once a
+frame.
 
 Merge-buffer sizing
 -------------------
@@ -806,45 +835,54 @@ Area
 
 The requirements estimate the block at about 50,000 placed cells. We keep ``LANES`` at 3, the smallest
 accepted lane count, but the ring scenes with all 32 Doppler bins need merge buffers of 22 entries, and
-these make the design about twice that estimate. The planned size is therefore about 100,000 synthesized
+these make the design nearly twice that estimate. The planned size is therefore about 88,000 synthesized
 cells.
 
-The flop counts below come from the synthesis and the placement run of commit ``0d1aa9b`` (three lanes,
-22 entries, run record Placement after the path fixes).
+The flop counts below come from the synthesis of release 1.1 (three lanes, 22 entries, 19-bit partial
+sums), beside those of release 1.0, whose entries kept 25-bit sums (commit ``0d1aa9b``, run record
+Placement after the path fixes).
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 52
+   :widths: 30 10 10 50
 
    * - Unit
-     - Flops
+     - Flops 1.1
+     - Flops 1.0
      - Contents
    * - merge buffers and banks (4)
+     - 9,444
      - 11,652
-     - 2,913 a bank, of which 22 entries of 112 bits take 2,464. The rest are the ring state, the
+     - 2,361 a bank, of which 22 entries of 88 bits take 1,936. The rest are the ring state, the
        registered word matches and the bank's read and sum registers.
    * - lanes (3)
+     - 1,470
      - 1,470
      - 490 a lane, five stages and the active parameters
    * - ``request_combine``
      - 204
+     - 204
      - three slots, each a bank, a word and four 14-bit sums
    * - ``patch_fetch``
+     - 1,084
      - 1,084
      - two 128-bit words from each table (the 112 unused patch bits removed), access read word
    * - ``map_tx``
      - 1,555
+     - 1,555
      - FIFO of four beats, output and skid registers, 257 bits each
    * - ``regs``, ``ego_rx``, sequencer, bridge, ``reset_sync``
      - 635
+     - 635
      - shadows, counters, read-modify-write word, command and response
    * - total
+     - 14,392
      - 16,600
-     - 99,464 cells, 14,072 um\ :sup:`2` of standard cells
+     - 1.1: 87,638 cells and 482 clock gates; 1.0: 99,464 cells and 574 clock gates
 
-The size follows from the flops. The netlist has about six cells for each flop, so the 16,600 flops plan
-as about 100,000 cells. At that ratio the requirements' estimate allows about 8,300 flops, fewer than the
-11,652 that the merge buffers alone hold (70% of the flops). A further entry in each bank adds about 480
+The size follows from the flops. The netlist has about six cells for each flop, so the 14,392 flops plan
+as about 88,000 cells. At that ratio the requirements' estimate allows about 8,300 flops, fewer than the
+9,444 that the merge buffers alone hold (66% of the flops). A further entry in each bank adds about 400
 flops, and fewer entries break the chirp budget on the ring scenes (see Merge-buffer sizing). The buffer
 depth therefore sets the size, and the lane count is already at its floor.
 
@@ -852,23 +890,26 @@ depth therefore sets the size, and the lane count is already at its floor.
 figure                              cells
 ==================================  ============================
 requirements' estimate              about 50,000 placed
-planned size                        about 100,000 synthesized
-synthesized, commit ``0d1aa9b``     99,464
-placed, run 06                      107,980
-routed, run 06                      112,679
+planned size                        about 88,000 synthesized
+synthesized, release 1.0            99,464
+routed, release 1.0 (run 07)        112,708
+synthesized, release 1.1            87,638
+routed, release 1.1 (run 08)        100,980
 ==================================  ============================
 
 The sign-off limits plan 100,000 cells, and the size check allows 1.5 times that figure.
 
-The eight SRAMs take 8 x 16.72 x 84 = 11,236 um\ :sup:`2`. At the floorplan the standard cells take
-14,300 um\ :sup:`2`, and at the starting utilization of 54%, counted over cells and SRAMs,
+The eight SRAMs take 8 x 16.72 x 84 = 11,236 um\ :sup:`2`. The outline was fixed at the RTL freeze of
+release 1.0. At its floorplan the standard cells took 14,300 um\ :sup:`2`, and at the starting utilization
+of 54%, counted over cells and SRAMs,
 
     core area = (14,300 + 11,236) / 0.54 = 47,289 um\ :sup:`2`,
 
-which rounds to whole rows and sites as a core of 276.4 x 171.2 um (47,309 um\ :sup:`2`, 54.0%). The die is
-1.6 wide by 1 high with a 2.16 um margin around the core for the pins, 280.7 x 175.5 um (49,261
-um\ :sup:`2`). In run 06 the utilization was 58% after scan replacement, placement and timing repair, and
-59.5% after the clock trees, hold repair and routing (run record Columns of SRAMs).
+which rounds to whole rows and sites as a core of 276.4 x 171.2 um (634 rows of 5,118 sites, 47,309
+um\ :sup:`2`, 54.0%). The die is 1.6 wide by 1 high with a 2.16 um margin around the core for the pins,
+280.7 x 175.5 um (49,261 um\ :sup:`2`). Release 1.1 keeps that outline: the floorplan takes the rows and
+sites as fixed figures, and its 12,755 um\ :sup:`2` of standard cells start at 50.7%. In run 07 the
+utilization was 59.5% after the clock trees, hold repair and routing, and 55.9% in run 08.
 
 Macro placement
 ---------------
@@ -1059,11 +1100,14 @@ cycles (``bench_road_chirp_cycles``), the same at offsets +4 and +8, and the all
 to 5,887 cycles against about 2,580 without stalls, so the stall is exercised. On the same RTL
 ``test=hot`` passes as well, and it is the only run that catches a lost carry in one merge entry of bank 1.
 
-An entry merges from the cycle that allocates it to the cycle in which its read address is at the SRAM.
-At most 20 entries can wait ahead of it and the bank selects two in every frame, so that span is at most
-42 cycles, and the hot run is built to reach it. One bin of an entry therefore collects at most
-42 x 12,285 = 515,970, below 2\ :sup:`19`, and bits 5 to 10 of its high part stay zero. A fault that
-only clears one of these bits cannot reach the map, and no run can find it.
+An entry merges from the cycle that allocates it to its read cycle, at most 42 cycles (see Merge sum
+width), and the hot run is built to reach that span. In release 1.0 one bin of an entry therefore
+collected at most 42 x 12,285 = 515,970, below 2\ :sup:`19`, and bits 5 to 10 of its 11-bit high part
+stayed zero. A drawn mutant that held one of these bits at zero survived the sign-off run of release 1.0,
+since no run can reach it, and about 2,100 flops held bits that never changed. Release 1.1 removes them
+(see Merge sum width). With the simulation-only assertions of the merge buffers in place, all seven
+bench runs pass on the RTL of release 1.1, and ``test=hot`` reaches a span of 42 cycles and a bin sum of
+514,626 of the 524,287 that 19 bits hold (``make bound-checks``).
 
 On the routed layout of run 07, the release run of the sign-off command ran every bench run on the
 synthesized and the routed netlist from three random starts and from all ones, and all passed. Its

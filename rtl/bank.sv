@@ -1,6 +1,7 @@
 // Accumulator bank with its read-modify-write engine, clear, map read-out and access port.
 module bank #(
-  parameter int BANK = 0
+  parameter int BANK     = 0,
+  parameter int SUM_BITS = 19
 ) (
   input  logic                clk,
   input  logic                core_reset,
@@ -15,7 +16,7 @@ module bank #(
 
   input  logic                waiting,
   input  logic [7:0]          serve_word,
-  input  logic [3:0][24:0]    write_sum,
+  input  logic [3:0][SUM_BITS-1:0] write_sum,
   output logic                select,
   output logic                write_next,
 
@@ -139,10 +140,10 @@ module bank #(
   // WRITE DATA
   // The partial sums of the entry are registered at the edge that registers its read data, so the
   // write cycle only adds and saturates.
-  logic [3:0][24:0] entry_sum;
-  logic [127:0]     update_data;
+  logic [3:0][SUM_BITS-1:0] entry_sum;
+  logic [127:0]             update_data;
 
-  gated_register #(.WIDTH(100)) u_write_sum (
+  gated_register #(.WIDTH(4 * SUM_BITS)) u_write_sum (
     .clk        (clk),
     .core_reset (core_reset),
     .scan_en    (scan_en),

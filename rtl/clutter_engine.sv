@@ -39,7 +39,8 @@ module clutter_engine #(
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
-  localparam int SLOT_BITS = $clog2(LANES * 4095 + 1);
+  localparam int SLOT_BITS = $clog2(LANES * clutter_pkg::AMPLITUDE_MAX + 1);
+  localparam int SUM_BITS  = clutter_pkg::merge_sum_bits(LANES, ENTRIES);
 
   // Chains are stitched after placement.
   assign scan_out = '0;
@@ -372,7 +373,7 @@ module clutter_engine #(
     logic             write_next;
     logic             waiting;
     logic [7:0]       serve_word;
-    logic [3:0][24:0] write_sum;
+    logic [3:0][SUM_BITS-1:0] write_sum;
 
     merge #(
       .LANES     (LANES),
@@ -398,7 +399,10 @@ module clutter_engine #(
       .empty        (merge_empty[b])
     );
 
-    bank #(.BANK(b)) u_bank (
+    bank #(
+      .BANK     (b),
+      .SUM_BITS (SUM_BITS)
+    ) u_bank (
       .clk           (banks_clk),
       .core_reset    (core_reset),
       .scan_en       (scan_en),

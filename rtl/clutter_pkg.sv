@@ -21,4 +21,28 @@ package clutter_pkg;
   localparam logic [3:0] REG_EGO_VELOCITY  = 4'd8;
   localparam logic [3:0] REG_EGO_YAW       = 4'd9;
 
+  // MERGE SUM WIDTH
+  // The largest amplitude of one request: a direct path's 12-bit amplitude. A reflector path's product
+  // is scaled back to 12 bits and is smaller.
+  localparam int AMPLITUDE_MAX = 4095;
+
+  // The longest merge span of an entry in cycles, from the cycle that allocates it up to and including
+  // its read cycle (specification, section Merge sum width). The bank selects two entries in each frame
+  // of four cycles, on adjacent edges. With both selections of the last pair taken, an entry waits for
+  // at most ENTRIES - 2 of them; with one of them idle, the ring refilled in the last four edges and it
+  // waits for at most 4 LANES - 1.
+  function automatic int merge_span(int lanes, int entries);
+    int full_ring;
+    int refilled;
+    full_ring = 2 * entries - 2 + entries % 2;
+    refilled  = 8 * lanes - 1;
+    return (full_ring > refilled) ? full_ring : refilled;
+  endfunction
+
+  // The bits of one bin of an entry's sum: every lane at the largest amplitude on the same bin in every
+  // cycle of the longest span.
+  function automatic int merge_sum_bits(int lanes, int entries);
+    return $clog2(merge_span(lanes, entries) * lanes * AMPLITUDE_MAX + 1);
+  endfunction
+
 endpackage

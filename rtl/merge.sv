@@ -3,7 +3,9 @@ module merge #(
   parameter int LANES     = 4,
   parameter int ENTRIES   = 16,
   parameter int BANK      = 0,
-  parameter int SLOT_BITS = 14
+  parameter int SLOT_BITS = 14,
+  // The sums are as wide as the longest merge span needs.
+  localparam int SUM_BITS = clutter_pkg::merge_sum_bits(LANES, ENTRIES)
 ) (
   input  logic                                 clk,
   input  logic                                 core_reset,
@@ -23,11 +25,10 @@ module merge #(
   input  logic                                 write_next,
   output logic                                 waiting,
   output logic [7:0]                           serve_word,
-  output logic [3:0][24:0]                     write_sum,
+  output logic [3:0][SUM_BITS-1:0]             write_sum,
   output logic                                 empty
 );
 
-  localparam int SUM_BITS   = 25;
   localparam int LOW_BITS   = SLOT_BITS;
   localparam int HIGH_BITS  = SUM_BITS - LOW_BITS;
   localparam int LOWER_BITS = LOW_BITS / 2;
@@ -349,5 +350,70 @@ module merge #(
 
   assign waiting = |(entry_valid & serve);
   assign empty   = !(|entry_valid);
+
+`ifndef SYNTHESIS
+  // BOUND CHECKS, SIMULATION ONLY
+  // Each entry counts its cycles from allocation and keeps the exact sums of its bins, adding whatever
+  // its merge enable takes. An entry is open from its allocating edge through its read cycle, so an open
+  // entry may not reach a cycle past the longest merge span, and no bin's sum may pass the width of the
+  // sums (specification, section Merge sum width). The longest span and the largest bin sum of a written
+  // entry are printed whenever they grow.
+  localparam int          SPAN    = clutter_pkg::merge_span(LANES, ENTRIES);
+  localparam int unsigned SUM_TOP = (1 << SUM_BITS) - 1;
+
+  logic [ENTRIES-1:0][3:0][SLOT_BITS-1:0] check_start;
+  logic [ENTRIES-1:0][3:0][SLOT_BITS-1:0] check_merge;
+  int                                     check_age [ENTRIES];
+  int unsigned                            check_sum [ENTRIES][4];
+  int                                     longest_span = 0;
+  int unsigned                            largest_sum  = 0;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : gen_check
+    assign check_start[e] = gen_entry[e].start_sum;
+    assign check_merge[e] = gen_entry[e].merge_sum;
+  end
+
+  always @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (core_reset) begin
+        check_age[e] <= 0;
+        for (int b = 0; b < 4; b++) begin
+          check_sum[e][b] <= 0;
+        end
+      end else if (take && allocate[e]) begin
+        check_age[e] <= 1;
+        for (int b = 0; b < 4; b++) begin
+          check_sum[e][b] <= 32'(check_start[e][b]);
+        end
+      end else if (open[e]) begin
+        assert (check_age[e] < SPAN)
+          else $error("merge bank %0d entry %0d: open past the longest merge span of %0d cycles", BANK, e, SPAN);
+        check_age[e] <= check_age[e] + 1;
+        if (take && hit_any[e]) begin
+          for (int b = 0; b < 4; b++) begin
+            check_sum[e][b] <= check_sum[e][b] + 32'(check_merge[e][b]);
+          end
+        end
+      end
+      for (int b = 0; b < 4; b++) begin
+        assert (check_sum[e][b] <= SUM_TOP)
+          else $error("merge bank %0d entry %0d bin %0d: sum %0d passes the %0d-bit width", BANK, e, b,
+                      check_sum[e][b], SUM_BITS);
+      end
+      if (!core_reset && writing && head[e]) begin
+        for (int b = 0; b < 4; b++) begin
+          if (check_sum[e][b] > largest_sum) begin
+            largest_sum = check_sum[e][b];
+            $display("NOTE merge bank %0d: largest bin sum %0d of %0d", BANK, largest_sum, SUM_TOP);
+          end
+        end
+        if (check_age[e] > longest_span) begin
+          longest_span = check_age[e];
+          $display("NOTE merge bank %0d: longest span %0d of %0d cycles", BANK, longest_span, SPAN);
+        end
+      end
+    end
+  end
+`endif
 
 endmodule
