@@ -37,7 +37,7 @@ VIEW_LIB_DIR := $(VIEW_WORK)/libs
 view_libs = $(patsubst $(LAYOUT_LIB_DIR)/%,$(VIEW_LIB_DIR)/%,$(call corner_libs,$(VT) $(REPAIR_VT),$(1)))
 view_lib_copies = $(filter $(VIEW_LIB_DIR)/%,$(call view_libs,$(1)))
 
-.PHONY: views views-spef-compare clean-views
+.PHONY: views views-spef-compare views-pin-access test-views-pin-access clean-views
 
 views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/README.txt $(VIEWS)/$(DESIGN).lef $(VIEW_WORK)/lef_check.txt \
   $(VIEW_NETLIST) $(VIEWS)/$(DESIGN).scan_chains.txt $(VIEW_SPEFS) $(VIEW_LIBERTIES) $(VIEWS)/arcs.txt \
@@ -172,6 +172,57 @@ $(VIEW_WORK)/sdc_$(1)_$(2).checked: $(call VIEW_SDC,$(1)_$(2)) $(VIEW_WORK)/sdc_
 	cp $(VIEW_WORK)/sdc_$(1)_$(2)_written.txt $$@
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_mode,$(mode),$(corner)))))
+
+# PIN ACCESS
+# A test top routes a wire from a port beyond each edge to every signal pin of
+# the abstract. It is no part of views or CI. It reads whatever abstract is
+# there, and fails on a pin left unreached, a violation left by the router, or
+# any warning or error of the detailed router.
+PIN_ACCESS_LEF ?= $(VIEWS)/$(DESIGN).lef
+PIN_ACCESS_DIR := $(VIEW_WORK)/pin_access
+PIN_ACCESS_TEST_DIR := $(VIEW_WORK)/pin_access_test
+PIN_ACCESS_TECH_LEF := $(foreach lef,$(LEF_FILES),$(if $(findstring _tech_,$(notdir $(lef))),$(lef)))
+PIN_ACCESS_BURIED_PIN := ahb_hsel
+PIN_ACCESS_BURIED_DEPTH := 2.0
+
+define pin_access_run
+	@test -s $(1) || { echo "$(1) is missing, make views writes it"; exit 1; }
+	@mkdir -p $(2)
+	@rm -f $(2)/pin_access.txt
+	@status=0; start=$$(date +%s); \
+	PIN_ACCESS_LEF=$(1) PIN_ACCESS_DIR=$(2) PIN_ACCESS_REPORT=$(2)/pin_access.txt \
+	  PIN_ACCESS_TECH_LEF=$(PIN_ACCESS_TECH_LEF) \
+	  $(VIEW_RUN) $(LAYPNR) -threads $(VIEW_THREADS) -exit flow/views_pin_access.tcl > $(2)/pin_access.log 2>&1 \
+	  || status=1; \
+	grep -E '^#|\[(WARNING|ERROR) DRT-' $(2)/pin_access.log; \
+	grep -E 'DRT-0199' $(2)/pin_access.log | tail -1; \
+	if grep -q -E '\[(WARNING|ERROR) DRT-' $(2)/pin_access.log; then \
+	  echo "the detailed router warned or failed, see $(2)/pin_access.log"; status=1; \
+	fi; \
+	if [ -s $(2)/pin_access.txt ]; then cat $(2)/pin_access.txt; else tail -20 $(2)/pin_access.log; status=1; fi; \
+	echo "pin access run: $$(($$(date +%s) - start)) s"; \
+	exit $$status
+endef
+
+views-pin-access:
+	$(call pin_access_run,$(PIN_ACCESS_LEF),$(PIN_ACCESS_DIR))
+
+# The same run on a copy of the abstract with one pin moved 2 um into the
+# block, under the obstructions of every layer, must fail on that pin.
+test-views-pin-access: scripts/lef_bury_pin.py
+	@mkdir -p $(PIN_ACCESS_TEST_DIR)
+	python3 scripts/lef_bury_pin.py --lef $(PIN_ACCESS_LEF) --macro $(DESIGN) --pin $(PIN_ACCESS_BURIED_PIN) \
+	  --depth $(PIN_ACCESS_BURIED_DEPTH) --output $(PIN_ACCESS_TEST_DIR)/$(DESIGN)_buried.lef
+	@if $(MAKE) --no-print-directory views-pin-access PIN_ACCESS_LEF=$(PIN_ACCESS_TEST_DIR)/$(DESIGN)_buried.lef \
+	    PIN_ACCESS_DIR=$(PIN_ACCESS_TEST_DIR) > $(PIN_ACCESS_TEST_DIR)/make.log 2>&1; then \
+	  cat $(PIN_ACCESS_TEST_DIR)/make.log; echo "test-views-pin-access: FAIL, the check passed a buried pin"; exit 1; \
+	elif [ "$$(grep "^unreached " $(PIN_ACCESS_TEST_DIR)/pin_access.txt 2>/dev/null)" != "unreached $(PIN_ACCESS_BURIED_PIN)" ]; then \
+	  cat $(PIN_ACCESS_TEST_DIR)/make.log; \
+	  echo "test-views-pin-access: FAIL, the check did not fail on $(PIN_ACCESS_BURIED_PIN) alone"; exit 1; \
+	else \
+	  cat $(PIN_ACCESS_TEST_DIR)/make.log; \
+	  echo "test-views-pin-access: pass, the check failed on the buried pin $(PIN_ACCESS_BURIED_PIN)"; \
+	fi
 
 clean-views:
 	rm -rf $(VIEWS) $(VIEW_WORK)
