@@ -36,12 +36,24 @@ estimate_parasitics -global_routing
 puts [format "global_route_setup_wns_slow_ps %.1f" [worst_slack -max -scene slow]]
 puts [format "global_route_hold_wns_fast_ps %.1f" [worst_slack -min -scene fast]]
 
+# TEST NETS
+# The functional constraints hold the test controls at 0, and the timer then
+# leaves their nets out of the slew and capacitance checks, while sign-off
+# checks every pin in every mode. Design rule repair runs with them free.
+set test_controls {scan_en scan_mode}
+
+proc repair_design_with_test_nets {args} {
+  unset_case_analysis [get_ports $::test_controls]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports $::test_controls]
+}
+
 # REPAIR ON GLOBAL ROUTES
 set setup_margin 10.0                   ;# ps
 set hold_margin 5.0                     ;# ps
 set slew_margin 10                      ;# percent of each limit
 global_route -start_incremental
-repair_design -slew_margin $slew_margin
+repair_design_with_test_nets -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -70,12 +82,13 @@ check_placement -verbose
 check_supply_pins
 save_stage route
 
-# HOLD ON EXTRACTED WIRES
+# REPAIR ON EXTRACTED WIRES
 # Hold at port registers reads a few ps worse on extracted wires than on the
 # global routes, and flat timing at the chip reads the block's hold a few ps
-# worse again. One round of hold repair on the routed layout lifts every end
-# to the target, and the router takes up the changed nets. The layout is
-# saved ahead of each extraction, which may drop the router's patches.
+# worse again. One round of repair on the routed layout mends the slew of the
+# test nets' trees and lifts every end to the hold target, and the router takes
+# up the changed nets. The layout is saved ahead of each extraction, which may
+# drop the router's patches.
 proc extract_timing {} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $::env(BUILD_DIR)/route/$::top.spef
@@ -89,6 +102,7 @@ set routed_hold_target 10.0             ;# ps at FF, kept for flat timing at the
 if {[worst_slack -min] < $routed_hold_target} {
   remove_fillers
   global_route -start_incremental
+  repair_design_with_test_nets -slew_margin $slew_margin
   repair_timing -hold -hold_margin $routed_hold_target
   detailed_placement
   global_route -end_incremental
@@ -102,6 +116,9 @@ if {[worst_slack -min] < $routed_hold_target} {
 }
 
 # REPORTS
+unset_case_analysis [get_ports $test_controls]
+report_check_types -max_slew -max_capacitance -violators > $reports/limits_test_nets.txt
+set_case_analysis 0 [get_ports $test_controls]
 source [file join [file dirname [info script]] corner_report.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 
