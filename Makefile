@@ -181,6 +181,9 @@ bench:
 # --record.
 SIGNOFF_JOBS ?= 5
 SIGNOFF_FLAGS ?=
+# The constraint views take twelve single-threaded timer sessions of about a
+# quarter of an hour each, so they run side by side.
+SIGNOFF_VIEW_JOBS ?= 6
 ROUTED_CHECKS := bound-checks equiv-route scan-shift test-scan-shift reset-state test-reset-state figures test-figures \
   power-groups views views-spef-compare
 
@@ -188,7 +191,8 @@ signoff: final
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	for check in $(ROUTED_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
+	  case $$check in views) jobs="-j $(SIGNOFF_VIEW_JOBS) VIEW_THREADS=1" ;; *) jobs="" ;; esac; \
+	  $(MAKE) --no-print-directory $$jobs $$check || { echo "$$check FAILED"; status=1; }; \
 	done; \
 	exit $$status
 

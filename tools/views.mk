@@ -14,6 +14,7 @@ VIEW_RUN := timeout 1800
 VIEW_SUPPLY_LAYER := M7
 VIEW_ROUTING_LAYERS := M1 M2 M3 M4 M5 M6 M7
 VIEW_SIGNOFF_PARASITICS ?= $(BUILD)/signoff/full/parasitics
+VIEW_SIGNOFF_TIMING ?= $(BUILD)/signoff/full/timing
 
 # A model arc may differ from flat timing by 5 ps. That stays under the hold
 # uncertainty of clk in the functional constraints, so a model error cannot use
@@ -22,6 +23,9 @@ VIEW_ARC_BOUND_PS := 5
 # Our extraction and sign-off's run the same engine and rules, so on the same
 # layout anything beyond rounding means another layout or other rules.
 VIEW_CAP_BOUND_PCT := 1
+# The constraint views are timed by sign-off's own timer on the same netlist,
+# parasitics and Liberty, so their slacks differ from sign-off's by rounding.
+VIEW_SLACK_BOUND_PS := 1
 
 VIEW_NETLIST := $(VIEWS)/$(DESIGN).v
 VIEW_SPEF = $(VIEWS)/$(DESIGN)_$(1).spef
@@ -41,8 +45,9 @@ view_lib_copies = $(filter $(VIEW_LIB_DIR)/%,$(call view_libs,$(1)))
 
 views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/README.txt $(VIEWS)/$(DESIGN).lef $(VIEW_WORK)/lef_check.txt \
   $(VIEW_NETLIST) $(VIEWS)/$(DESIGN).scan_chains.txt $(VIEW_SPEFS) $(VIEW_LIBERTIES) $(VIEWS)/arcs.txt \
-  $(VIEW_SDCS) $(foreach name,$(VIEW_MODE_CORNERS),$(VIEW_WORK)/sdc_$(name).checked)
+  $(VIEW_SDCS) $(foreach name,$(VIEW_MODE_CORNERS),$(VIEW_WORK)/sdc_$(name)_signoff.txt)
 	@cat $(VIEWS)/arcs.txt
+	@cat $(foreach name,$(VIEW_MODE_CORNERS),$(VIEW_WORK)/sdc_$(name)_signoff.txt)
 
 $(VIEW_WORK)/layout.sha256: FORCE
 	$(call checksums,,$(BUILD)/route/$(DESIGN).odb $(BUILD)/route/$(DESIGN).def \
@@ -67,7 +72,12 @@ $(VIEWS)/README.txt: tools/views.mk
 	  echo; \
 	  echo "Each mode has a constraint file for each corner, since the port budgets refer to"; \
 	  echo "the register nearest the mean clock arrival at that corner. The parasitics of the"; \
-	  echo "three corners are the same, because the kit's extraction rules hold one model."; } > $@
+	  echo "three corners are the same, because the kit's extraction rules hold one model."; \
+	  echo; \
+	  echo "The budgets count from that register's clock pin (-reference_pin), and each file"; \
+	  echo "gives sign-off's slacks in OpenSTA, which takes the pin's late arrival for setup"; \
+	  echo "and its early arrival for hold, at outputs as at inputs. A timer that reads an"; \
+	  echo "output's reference pin as a capturing clock gives about 30 ps less output slack at TT."; } > $@
 
 $(VIEWS)/$(DESIGN).lef: $(VIEW_WORK)/layout.sha256
 	@mkdir -p $(@D)
@@ -152,26 +162,39 @@ $(VIEWS)/arcs.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/arcs_flat_$(cor
 	  --model $(VIEW_WORK)/arcs_model_CORNER.txt --bound-ps $(VIEW_ARC_BOUND_PS) --output $@ > /dev/null
 
 # CONSTRAINTS
-# Each mode is written as sign-off times it, one corner a session, and read
-# back in a session of its own, which must give the same slacks.
+# Each mode is written as sign-off times it, one corner a session, in
+# openroad: the router's timer picks another register for the port budgets and
+# reads an output's reference pin as a capturing clock, which at TT left the
+# output slacks 30 ps from sign-off's. Each view is read back with the netlist
+# and its corner's SPEF in a session of its own, which must give the same
+# slacks, and these must be sign-off's.
 define view_mode
 $(call VIEW_SDC,$(1)_$(2)) $(VIEW_WORK)/sdc_$(1)_$(2)_source.txt &: constraints/$(1).sdc constraints/common.sdc \
   $(call VIEW_SPEF,$(2)) flow/views_sdc.tcl $(VIEW_SCRIPTS) $(call view_lib_copies,$(2))
 	VIEW_CORNER=$(2) VIEW_LIBS="$(call view_libs,$(2))" VIEW_SPEF=$(call VIEW_SPEF,$(2)) \
 	  VIEW_SDC_SOURCE=constraints/$(1).sdc VIEW_SDC_OUTPUT=$(call VIEW_SDC,$(1)_$(2)) \
 	  VIEW_SLACKS=$(VIEW_WORK)/sdc_$(1)_$(2)_source.txt \
-	  $(VIEW_RUN) $(LAYPNR) -threads $(VIEW_THREADS) -exit flow/views_sdc.tcl > $(VIEW_WORK)/sdc_$(1)_$(2).log 2>&1 \
+	  $(VIEW_RUN) $(OPENROAD) -no_splash -threads $(VIEW_THREADS) -exit flow/views_sdc.tcl > $(VIEW_WORK)/sdc_$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(VIEW_WORK)/sdc_$(1)_$(2).log; rm -f $(call VIEW_SDC,$(1)_$(2)); exit 1; }
 
-$(VIEW_WORK)/sdc_$(1)_$(2).checked: $(call VIEW_SDC,$(1)_$(2)) $(VIEW_WORK)/sdc_$(1)_$(2)_source.txt
-	VIEW_CORNER=$(2) VIEW_LIBS="$(call view_libs,$(2))" VIEW_SPEF=$(call VIEW_SPEF,$(2)) \
+$(VIEW_WORK)/sdc_$(1)_$(2).checked: $(call VIEW_SDC,$(1)_$(2)) $(VIEW_WORK)/sdc_$(1)_$(2)_source.txt $(VIEW_NETLIST)
+	VIEW_CORNER=$(2) VIEW_LIBS="$(call view_libs,$(2))" VIEW_SPEF=$(call VIEW_SPEF,$(2)) VIEW_NETLIST=$(VIEW_NETLIST) \
 	  VIEW_SDC_SOURCE=$(call VIEW_SDC,$(1)_$(2)) VIEW_SLACKS=$(VIEW_WORK)/sdc_$(1)_$(2)_written.txt \
-	  $(VIEW_RUN) $(LAYPNR) -threads $(VIEW_THREADS) -exit flow/views_sdc.tcl > $(VIEW_WORK)/sdc_$(1)_$(2)_written.log 2>&1 \
+	  $(VIEW_RUN) $(OPENROAD) -no_splash -threads $(VIEW_THREADS) -exit flow/views_sdc.tcl > $(VIEW_WORK)/sdc_$(1)_$(2)_written.log 2>&1 \
 	  || { tail -20 $(VIEW_WORK)/sdc_$(1)_$(2)_written.log; exit 1; }
 	diff $(VIEW_WORK)/sdc_$(1)_$(2)_source.txt $(VIEW_WORK)/sdc_$(1)_$(2)_written.txt
 	cp $(VIEW_WORK)/sdc_$(1)_$(2)_written.txt $$@
+
+$(VIEW_WORK)/sdc_$(1)_$(2)_signoff.txt: $(VIEW_WORK)/sdc_$(1)_$(2).checked $(VIEW_SIGNOFF_TIMING)/$(1)/$(2)/sta.tsv \
+  scripts/views_slack_compare.py
+	$(VIEW_RUN) python3 scripts/views_slack_compare.py --mode $(1) --corner $(2) --view-slacks $$< \
+	  --view-sdc $(call VIEW_SDC,$(1)_$(2)) --signoff $(VIEW_SIGNOFF_TIMING)/$(1)/$(2)/sta.tsv \
+	  --bound-ps $(VIEW_SLACK_BOUND_PS) --output $$@ > /dev/null
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_mode,$(mode),$(corner)))))
+
+$(VIEW_SIGNOFF_TIMING)/%/sta.tsv:
+	@echo "$@ is missing: the constraint views are compared with the timing of a sign-off run of this layout"; exit 1
 
 # PIN ACCESS
 # A test top routes a wire from a port beyond each edge to every signal pin of
