@@ -7,9 +7,10 @@ from netlist_reader import NetlistError, read_module
 
 SCAN_FLOP = re.compile(r"SDFH(x\d+)?_ASAP7_75t_(L|SL|R)$")
 CLOCK_GATE = re.compile(r"ICG\w*_ASAP7_75t_(L|SL|R)$")
-# Cells that pass one input A to one output Y: buffers, hold buffers and inverters.
-BUFFER = re.compile(r"(BUF|HB\d)\w*_ASAP7_75t_(L|SL|R)$")
-INVERTER = re.compile(r"INV\w*_ASAP7_75t_(L|SL|R)$")
+# Cells that pass one input A to one output Y: buffers, hold buffers and inverters,
+# the clock-cell variants too, which repair may put on a scan link.
+BUFFER = re.compile(r"(CK)?(BUF|HB\d)\w*_ASAP7_75t_(L|SL|R)$")
+INVERTER = re.compile(r"(CK)?INV\w*_ASAP7_75t_(L|SL|R)$")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 
 
