@@ -30,7 +30,7 @@ BENCH_MODELS := tb/models/fakeram_256x128.sv tb/models/icg_cell.sv
 DUT := dut
 WORKLOAD := +test=workload
 
-.PHONY: figures power-ratio power-groups gated-share slvt-share clock-figures test-figures
+.PHONY: figures power-ratio power-groups gated-share slvt-share clock-figures test-figures test-clock-figures
 
 # Runs a check into its report ($@) and log. A report without a readable
 # verdict line, or with a line that looks like one but cannot be read, is
@@ -174,10 +174,25 @@ slvt-share: $(FIGURES)/slvt_share.txt
 $(FIGURES)/utilization.txt: $(ROUTED_DEF) scripts/core_utilization.py scripts/lef_cells.py
 	$(call check_report,python3 -B scripts/core_utilization.py $(ROUTED_DEF) $@ $(LEF_FILES))
 
-$(FIGURES)/clocks.txt: $(ROUTED_NETLIST) $(ROUTED_SPEF) $(SDC_FILES) $(LAYOUT_LIB_COPIES) scripts/clock_figures.tcl
-	$(call check_report,CLOCK_REPORT=$@ CLOCK_SRAM=$(SRAM_MASTER) CLOCK_MAX_PORT_OFFSET_PS=$(MAX_PORT_OFFSET_PS) \
-	  CLOCK_SLOW_LIBS="$(SLOW_LAYOUT_LIBS)" CLOCK_FAST_LIBS="$(FAST_LAYOUT_LIBS)" CLOCK_NETLIST=$(ROUTED_NETLIST) \
-	  CLOCK_SDC=$(SDC_FUNC) CLOCK_SPEF=$(ROUTED_SPEF) $(STA) -no_splash -threads 4 -exit scripts/clock_figures.tcl)
+# Each corner is timed in a session of its own, with its own Liberty files
+# and the parasitics of the hand-off views, which sign-off's extraction gives
+# too. The sessions take one thread each, so that make -j3 runs the three.
+CLOCK_CORNERS := SS TT FF
+clock_spef = $(BUILD)/views/$(DESIGN)_$(1).spef
+clock_libs = $(call corner_libs,$(VT) $(REPAIR_VT),$(1))
+clock_run = CLOCK_REPORT=$(2) CLOCK_CORNER=$(1) CLOCK_SRAM=$(SRAM_MASTER) CLOCK_MAX_PORT_OFFSET_PS=$(MAX_PORT_OFFSET_PS) \
+  CLOCK_LIBS="$(call clock_libs,$(5))" CLOCK_NETLIST=$(3) CLOCK_SDC=$(SDC_FUNC) CLOCK_SPEF=$(4) \
+  $(STA) -no_splash -threads 1 -exit scripts/clock_figures.tcl
+
+define clock_corner
+$(FIGURES)/clocks_$(1).txt: $(ROUTED_NETLIST) $(call clock_spef,$(1)) $(SDC_FILES) \
+    $(filter $(LAYOUT_LIB_DIR)/%,$(call clock_libs,$(1))) scripts/clock_figures.tcl
+	$$(call check_report,$$(call clock_run,$(1),$$@,$(ROUTED_NETLIST),$(call clock_spef,$(1)),$(1)))
+endef
+$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_corner,$(corner))))
+
+$(FIGURES)/clocks.txt: $(foreach corner,$(CLOCK_CORNERS),$(FIGURES)/clocks_$(corner).txt)
+	cat $^ > $@
 
 clock-figures: $(FIGURES)/clocks.txt $(FIGURES)/utilization.txt
 	$(call judge,$(FIGURES)/clocks.txt)
@@ -219,7 +234,8 @@ define expect_failure
 	echo "test $(1): failed as expected: $$reason"
 endef
 
-test-figures: $(POWER_DIR)/full.txt $(POWER_DIR)/idle.txt $(ROUTED_NETLIST) $(ROUTED_SPEF) $(ROUTED_DEF)
+test-figures: $(POWER_DIR)/full.txt $(POWER_DIR)/idle.txt $(ROUTED_NETLIST) $(ROUTED_SPEF) $(ROUTED_DEF) \
+    test-clock-figures
 	@mkdir -p $(TEST_DIR)
 	sed 's/^window idle$$/window full/' $(POWER_DIR)/idle.txt > $(TEST_DIR)/swapped_full.txt
 	sed 's/^window full$$/window idle/' $(POWER_DIR)/full.txt > $(TEST_DIR)/swapped_idle.txt
@@ -244,8 +260,21 @@ test-figures: $(POWER_DIR)/full.txt $(POWER_DIR)/idle.txt $(ROUTED_NETLIST) $(RO
 	head -c 100000000 $(ROUTED_DEF) > $(TEST_DIR)/cut.def
 	$(call expect_failure,utilization_cut,cut short,python3 -B scripts/core_utilization.py $(TEST_DIR)/cut.def \
 	  $(TEST_DIR)/utilization_cut.txt $(LEF_FILES))
+
+# The clock checks are tried at SS alone: a port register clocked straight
+# from the port, a session given the fast corner's cells, and parasitics that
+# hold only the first nets of the file.
+CLOCK_TEST_SPEF := $(call clock_spef,SS)
+CLOCK_KEPT_NETS := 50000
+
+test-clock-figures: $(ROUTED_NETLIST) $(CLOCK_TEST_SPEF) \
+    $(filter $(LAYOUT_LIB_DIR)/%,$(call clock_libs,SS) $(call clock_libs,FF)) scripts/clock_figures.tcl
+	@mkdir -p $(TEST_DIR)
 	python3 scripts/break_figures.py port-clock $(ROUTED_NETLIST) $(TEST_DIR)/port_clock.v '$(PORT_REGISTER)' clk
-	$(call expect_failure,clock_port,^clock_clk_port_offset_ps: .* fail$$,CLOCK_REPORT=$(TEST_DIR)/clock_port.txt \
-	  CLOCK_SRAM=$(SRAM_MASTER) CLOCK_MAX_PORT_OFFSET_PS=$(MAX_PORT_OFFSET_PS) CLOCK_SLOW_LIBS="$(SLOW_LAYOUT_LIBS)" \
-	  CLOCK_FAST_LIBS="$(FAST_LAYOUT_LIBS)" CLOCK_NETLIST=$(TEST_DIR)/port_clock.v CLOCK_SDC=$(SDC_FUNC) \
-	  CLOCK_SPEF=$(ROUTED_SPEF) $(STA) -no_splash -threads 4 -exit scripts/clock_figures.tcl)
+	$(call expect_failure,clock_port,^clock_clk_port_offset_ss_ps: .* fail$$,\
+	  $(call clock_run,SS,$(TEST_DIR)/clock_port.txt,$(TEST_DIR)/port_clock.v,$(CLOCK_TEST_SPEF),SS))
+	$(call expect_failure,clock_corner,is not a library of corner SS,\
+	  $(call clock_run,SS,$(TEST_DIR)/clock_corner.txt,$(ROUTED_NETLIST),$(CLOCK_TEST_SPEF),FF))
+	awk '/^\*D_NET/ {nets++} nets <= $(CLOCK_KEPT_NETS)' $(CLOCK_TEST_SPEF) > $(TEST_DIR)/cut_nets.spef
+	$(call expect_failure,clock_parasitics,^clock_unannotated_drivers_ss: .* fail$$,\
+	  $(call clock_run,SS,$(TEST_DIR)/clock_parasitics.txt,$(ROUTED_NETLIST),$(TEST_DIR)/cut_nets.spef,SS))
