@@ -7,16 +7,16 @@ clutter_engine,bench_idle_start_ns,134825
 clutter_engine,bench_r10_chirp_cycles,2582
 clutter_engine,bench_road_chirp_cycles,2582
 clutter_engine,bench_s2_chirp_cycles,2587
-clutter_engine,cell_area_um2,16862.3
+clutter_engine,cell_area_um2,15224.3
 clutter_engine,core_area_um2,47309.4
 clutter_engine,die_area_um2,49261.4
 clutter_engine,excepted_endpoints,354
 clutter_engine,exceptions,15
-clutter_engine,hold_slack_ns,0.003211
+clutter_engine,hold_slack_ns,0.009176
 clutter_engine,max_delays_ns,1
 clutter_engine,period_ns,1
-clutter_engine,power_mw,48.0934
-clutter_engine,setup_slack_ns,0.075243
-clutter_engine,synth_cells,99456
-clutter_engine,timed_endpoints,70263
-clutter_engine,wire_length_um,1.08701e+06
+clutter_engine,power_mw,47.2468
+clutter_engine,setup_slack_ns,0.096677
+clutter_engine,synth_cells,87630
+clutter_engine,timed_endpoints,61247
+clutter_engine,wire_length_um,1.02908e+06
