@@ -170,10 +170,14 @@ on the RTL of commit ``0d1aa9b``. The Murphi runs are those of *Models*, section
      - minor
      - None. The four banks hold about 84% of the cells, about 21,000 each, and the rows above a pair of
        bank SRAMs hold only about a quarter of those two banks' cells at the placement density. Fences that held bank
-       registers near their SRAMs made timing worse at the first placement.
+       registers near their SRAMs made timing worse at the first placement. Tried again with the smaller
+       banks of release 1.1: a region for each bank's 2,191 merge registers and clock gates, side by side
+       north of the bank SRAMs in their order, at 65% density. The placer closes a region to every other
+       cell, so the entries' logic lay outside it: placed setup +35.6 ps against +111.7 ps without, 1.55
+       against 0.94 m of wire. The regions were not kept.
      - Run record Facing pairs on the south edge: at SS the worst merge-entry endpoint has +78.4 ps and
        the worst SRAM write data +70.9 ps, while the worst path of the block (+65.8 ps) lies inside lane 2.
-       The sign-off command's slack check.
+       Run record Narrow merge sums (release 1.1): the region trial. The sign-off command's slack check.
    * - F3
      - The review estimated by hand that the longest rail stubs lie at the core edges above the SRAM row
        (3.4 um) and cost about 0.2 mV, so the lattice of the SRAMs would not be needed for IR drop.

@@ -65,34 +65,42 @@ These are estimates, because the SRAM has only a typical view.
 Clocks
 ======
 
-The insertion delays below are our clock figures of run 07, the arrivals at the register clock pins
-with the routed parasitics, late at SS (0.63 V, 100 C) and early at FF, with the 5% derates.
+The insertion delays below are our clock figures of run 08 (release 1.1), one corner a session with the
+routed parasitics. For each register clock pin the figure takes the midpoint of its early and late
+arrival, without derates, on the rising edge, counted from the clock edge at the input of the
+constraints' ``BUFx4_ASAP7_75t_L`` driving cell, so the port pin's own transition and that cell's delay
+(about 5 ps for ``clk`` at SS) are inside it. Flops only: clock gates are left out, and the eight SRAM
+clock pins are given apart. The sign-off command's ``clock_arrival`` figure is the same midpoint with the
+5% derates, which moves it by 0.2 to 0.5 ps.
 
-========  =========  =============================  =============================
-clock     registers  SS min / mean / max (ps)       FF min / mean / max (ps)
-========  =========  =============================  =============================
-``clk``   16,491     293.6 / 304.1 / 317.5          148.2 / 155.1 / 166.7
-``hclk``  109        147.9 / 149.4 / 150.7          71.8 / 74.4 / 76.0
-========  =========  =============================  =============================
+========  ======  ========  =========================  ==========  ===================
+clock     corner  flops     mean, min / max (ps)       sign-off    SRAM clock pins
+                                                       definition  (mean, ps)
+========  ======  ========  =========================  ==========  ===================
+``clk``   SS      14,291    269.9, 257.6 / 287.4       270.4       273.5
+``clk``   TT      14,291    205.3, 195.3 / 220.3       205.7       209.1
+``clk``   FF      14,291    169.6, 156.5 / 183.4       169.9       173.3
+``hclk``  SS      109       142.0, 140.9 / 142.9       142.2
+``hclk``  TT      109       104.4, 102.6 / 105.9       104.6
+``hclk``  FF      109       83.5, 81.3 / 85.5          83.6
+========  ======  ========  =========================  ==========  ===================
+
+Release 1.0 gave two figures that did not agree: 282 ps for ``clk`` at SS from the sign-off command and
+304.1 ps from our script, which took the late arrival with the 5% late derate in a session that loaded
+SS and FF. On the layout of release 1.1 the same old script read 294.9 ps against the sign-off command's
+270.7 ps. The late derate accounted for 14.1 ps, and the late side of the Liberty capacitance range,
+which the timer takes for late paths and not for early ones, for 10.9 ps. The chip should take the table
+above.
 
 The registers behind the ports are kept near the mean arrival, so that a port budget means the same at
-each port. The 355 port registers of ``clk`` lie within 11.2 ps of the mean and the 109 of ``hclk``
-within 2.6 ps, at the worse of the two corners, against our bound of 30 ps. The eight SRAM clock pins
-arrive 0.2 to 8.6 ps after the ``clk`` mean at SS.
+each port. The port registers of ``clk`` lie within 14.1 ps of the mean and those of ``hclk`` within
+2.6 ps, at the worst of the three corners, against our bound of 30 ps.
 
 The chip's tree must balance each block clock pin to the block's mean insertion delay, not to the pin
 itself. A chip register that talks to the block then sees its edge when the port registers see theirs,
-and the port budgets below apply unchanged. Each Liberty model gives the insertion at its corner as
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, without derates, read here at a 20 ps rising
-transition on the pin. The flow loads only SS and FF, so the TT row is our insertion figure at TT.
-
-======  ===========================  ============================
-corner  ``clk`` min / max (ps)       ``hclk`` min / max (ps)
-======  ===========================  ============================
-SS      260.0 / 301.3                115.0 / 127.7
-TT      194.4 / 226.8                87.3 / 97.1
-FF      156.9 / 185.1                70.8 / 79.5
-======  ===========================  ============================
+and the port budgets below apply unchanged. Each Liberty model also gives the insertion at its corner as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, without derates and without the driving cell.
+These are the extremes over the pins, not the mean, so they bracket the figures above.
 
 Timing at the ports
 ===================
@@ -185,15 +193,15 @@ In flat timing the chip must keep these bounds from the constraint views, and mu
 Scan and test controls
 ======================
 
-The block has 24 scan chains of 16,598 SDFH flops in all, stitched after placement and dealt again by
-clock leaf after the clock tree. The two reset synchronizer flops are not scanned. The SDFH output is QN,
-so a chain inverts at each stage. One load of 717 bits takes 3.6 us at 200 MHz.
+The block has 24 scan chains of 14,390 SDFH flops in all (release 1.1), stitched after placement and
+dealt again by clock leaf after the clock tree. The two reset synchronizer flops are not scanned. The
+SDFH output is QN, so a chain inverts at each stage. One load of 621 bits takes 3.1 us at 200 MHz.
 
 ==================  =========  ===================================  =====================
 chains              clock      flops each                           ``scan_out`` inverted
 ==================  =========  ===================================  =====================
-0 and 11            ``clk``    716                                  no
-1 to 10, 12 to 22   ``clk``    717                                  yes
+0 and 11            ``clk``    620                                  no
+1 to 10, 12 to 22   ``clk``    621                                  yes
 23                  ``hclk``   109, the bridge's ``hclk`` end       yes
 ==================  =========  ===================================  =====================
 
@@ -232,14 +240,21 @@ and make hold at the chip look better than it is. The setup and hold checks of t
 block's derates, but their delay arcs do not, so the chip applies the block's 5% derates to the
 instance. The kit's extraction rules hold one model, so the three SPEF files are the same.
 
-Each constraint file, read back with the netlist and SPEF, gives the slacks of the session that wrote
-it. At SS these equal the sign-off command's within 0.7 ps, but at TT and FF the place-and-route timer
-picks the port budgets' reference register and times an output's budget differently from the sign-off
-timer. On the layout of run 06 it read setup at TT +249.6 ps against +278.1 ps, and the output hold of
-``ahb_hresp`` at FF +3.4 ps against +14.3 ps. This is not resolved, so the chip should take the TT and
-FF port budgets from the SS file's delays or from the interface document. The abstract's M5 obstruction
-covers the whole outline around the north and south pins, and access to them from the chip's routes
-has not been tried.
+Each constraint file is written in the sign-off command's timer (OpenSTA), with only its corner loaded,
+and read back there in a session of its own with the netlist and its corner's SPEF. ``make views`` fails
+unless every file gives the sign-off run's worst setup and hold, and its worst input and output setup
+and hold, within 1 ps, with the same reference register for the port budgets. The budgets count from
+that register's clock pin (``-reference_pin``): the late arrival for setup and the early one for hold, at
+outputs as at inputs. A timer that reads an output's reference pin as a capturing clock, with credit for
+the shared clock path, gives about 30 ps less output slack at TT; the place-and-route timer does so,
+which is why the views of release 1.0 matched the sign-off slacks at SS only.
+
+The abstract's M5 obstruction covers the outline up to the north and south pins. ``make
+views-pin-access`` places the abstract in a test top with a port beyond each interface edge and routes a
+net to every signal pin on M2 to M7. On the abstracts of release 1.0 and of release 1.1 the router found
+1,690 access points and reached 477 of 477 pins with no violation and no global-route overflow, and with
+``ahb_hsel`` moved 2 um under the obstructions the check failed on that pin alone. The abstract was
+therefore left as written. The test top does not try the supply pins on M7.
 
 A model arc more than 5 ps from flat timing fails the build. On run 07 the SS, TT and FF models differ
 from flat timing by at most 0.98, 0.33 and 0.47 ps, the largest at the latest ``map_tvalid`` output at SS

@@ -803,9 +803,9 @@ link takes hold buffers. On the layout of run 06 a trial of the second stitch cu
 leaves from 3,300 to 768 and the hold buffers from 3,625 to 2,538. The scan shift simulation reads the
 chain file written after the clock tree.
 
-* ``SCAN_CHAINS`` is 24. In run 07 the 16,598 scan flops form 23 ``clk`` chains of 716 or 717 flops and
-  one ``hclk`` chain of 109 flops, which runs from ``scan_in[23]`` to ``scan_out[23]``. One load shifts in
-  3.6 us at 200 MHz.
+* ``SCAN_CHAINS`` is 24. In run 08 (release 1.1) the 14,390 scan flops form 23 ``clk`` chains of 620 or
+  621 flops and one ``hclk`` chain of 109 flops, which runs from ``scan_in[23]`` to ``scan_out[23]``. One
+  load shifts in 3.1 us at 200 MHz. Release 1.0 had 16,598 scan flops in chains of 716 or 717.
 * The two ``reset_sync`` flops have an asynchronous set and are not scanned.
 * The SDFH output is QN, so a chain inverts at every stage.
 * ``scan_en`` opens all clock gates. In scan mode ``rst_n`` asserts ``core_reset`` directly (see Resets).
