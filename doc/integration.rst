@@ -8,10 +8,10 @@ of them. Each has a core clock ``clk`` (1.0 GHz), a fabric clock ``hclk`` (400 M
 registers are described in *Road-clutter engine interface*, and the design in *Road-clutter engine
 specification*.
 
-Figures come from the layout of run 07, commit ``7df0ced``, with the RTL of commit ``0d1aa9b`` (run
-record Facing pairs on the south edge), unless a sentence names another run. "Flow" marks the flow's
-timer with propagated clocks and parasitics from the routes. "Sign-off" marks a scoped run of the
-sign-off command's slack check on this layout.
+Figures come from the layout of run 08, release 1.1, built from commit ``36081dc`` with the RTL of
+commit ``49f87cc`` (run record Narrow merge sums), unless a sentence names another run. "Flow" marks the
+flow's timer with propagated clocks and parasitics from the routes. "Sign-off" marks the sign-off
+command's runs on this layout.
 
 Outline and pins
 ================
@@ -23,15 +23,16 @@ the chip routes over the block on M8 and M9 only.
 Each signal pin is a 0.024 x 0.084 um shape on the die edge, on M5 at the north and south edges and on M4
 at the west and east edges. The pins of an interface stand in groups near their logic, not in bit order,
 and at least 0.096 um apart (two track pitches of M4 and M5). The side pins sit above the SRAM row, and
-the clock pins near the middle of the north edge, ``clk`` at x 145.164 um and ``hclk`` at x 145.260 um.
+the clock pins near the middle of the north edge, ``clk`` at x 145.260 um and ``hclk`` at x 145.164 um
+(release 1.0: the other way round).
 The LEF gives each pin's place.
 
 =====  ===================================  ====  =====  =================================================
 edge   ports                                pins  layer  span of the pin centres (um)
 =====  ===================================  ====  =====  =================================================
-north  ``clk``, ``hclk``, ``rst_n``,        101   M5     x 142.380 to 165.900 (93 pins), and eight unread
+north  ``clk``, ``hclk``, ``rst_n``,        101   M5     x 145.164 to 166.476 (93 pins), and eight unread
        ``hresetn``, AHB-Lite                             inputs at x 10.092 to 10.476 and 270.156 to 270.636
-west   ego-motion stream, ``chirp_start``   67    M4     y 88.332 to 93.900 (59 pins), and
+west   ego-motion stream, ``chirp_start``   67    M4     y 88.332 to 101.484 (59 pins), and
                                                          ``ego_tdata[55:48]`` at y 164.748 to 165.420
 east   map stream                           259   M4     y 88.332 to 113.100, all at 0.096 um
 south  ``scan_en``, ``scan_mode``,          50    M5     x 112.908 to 167.340, in four groups
@@ -58,8 +59,9 @@ analysis must take it from the kit's extraction rules.
 
 The static IR-drop limit of 3% is shared between the levels, because their drops add. The chip grid on
 M8 and M9 takes 2.0% (14 mV at 0.7 V) and the block 1.0% (7 mV) from its M7 pins to its cells
-(*Road-clutter engine specification*, section Power grid). The release run of the sign-off command on
-run 07 read 0.42% on VDD and 0.45% on VSS (2.96 and 3.13 mV), fed over the 26 M7 straps of each net.
+(*Road-clutter engine specification*, section Power grid). The sign-off command read 0.30% on VDD and
+0.28% on VSS (2.13 and 1.93 mV) on run 08, fed over the 26 M7 straps of each net (run 07: 0.42% and
+0.45%).
 These are estimates, because the SRAM has only a typical view.
 
 Clocks
@@ -131,28 +133,28 @@ and has no hold check, because only its release is synchronized.
 Timing margins
 ==============
 
-The sign-off slack check passed on run 07 in both modes. The functional mode gives the worst slacks
-below. The shift mode has the same hold figures and at least +636.3 ps of setup.
+The sign-off slack check passed on run 08 (release 1.1) in both modes. The functional mode gives the
+worst slacks below. The shift mode has the same hold figures and at least +639.6 ps of setup.
 
 ======  ==========  =========
 corner  setup (ps)  hold (ps)
 ======  ==========  =========
-SS      +75.2       +34.0
-TT      +278.0      +21.7
-FF      +336.8      +11.1
+SS      +96.7       +37.2
+TT      +259.7      +22.3
+FF      +325.6      +9.2
 ======  ==========  =========
 
-The worst hold path at FF lies inside the bus bridge, on the ``hclk`` scan link from
-``command_wdata[12]`` to ``command_addr[3]``, where the flow reads +12.1 ps. The worst at a port is
-+11.9 ps, from ``ahb_hsize[0]`` into its port register, and on ``clk`` it is +13.1 ps at
-``ego_tdata[38]``, each with the outside delay of 0 at the mean arrival. All include the hold
-uncertainty of their clock. The release run of the sign-off command read the same worst hold, +11.1 ps
-at FF in both modes, with +21.7 ps at TT and +34.0 ps at SS.
+The worst hold ends at FF are the address pins of tables 1 and 0, from the lane parameter registers in
+``regs`` (+9.2 and +9.5 ps). Their timing rests on the SRAM's typical view with a 10% derate. Between
+flops the worst is +11.1 ps, on ``hclk`` scan links inside the bus bridge, where the flow's timer reads
++11.0 ps at FF against its routed target of 10 ps. All include the hold uncertainty of their clock.
 
 Flat timing at the chip reads hold a few picoseconds worse than the block timed alone, so the routed
 hold repair aims at 10 ps on every end at FF. On its paths into and out of the block the chip must
 keep 6 ps of hold slack when it times with the Liberty models, or time the block flat from its netlist
-and SPEF.
+and SPEF. The two SRAM ends above lie 0.8 ps and 0.5 ps under the routed target in the sign-off
+command. Read 4 to 6 ps worse in flat timing, they would stay positive, by an estimate that rests on the
+SRAM's typical view.
 
 Resets
 ======
@@ -256,9 +258,9 @@ net to every signal pin on M2 to M7. On the abstracts of release 1.0 and of rele
 ``ahb_hsel`` moved 2 um under the obstructions the check failed on that pin alone. The abstract was
 therefore left as written. The test top does not try the supply pins on M7.
 
-A model arc more than 5 ps from flat timing fails the build. On run 07 the SS, TT and FF models differ
-from flat timing by at most 0.98, 0.33 and 0.47 ps, the largest at the latest ``map_tvalid`` output at SS
-(681.83 ps flat, 682.80 ps in the model).
+A model arc more than 5 ps from flat timing fails the build. On run 08 the SS, TT and FF models differ
+from flat timing by at most 0.85, 0.50 and 0.48 ps, the largest at the latest ``map_tvalid`` output at
+SS (638.14 ps flat, 639.00 ps in the model).
 
 The SRAM has only a typical Liberty view, so its typical delays with a 10% derate stand in at SS and FF
 (a read takes about 240 ps against 218 ps typical). Setup and hold on SRAM read data, address and write
@@ -269,22 +271,24 @@ Workload and power
 
 A chirp must end within 3,900 cycles, against a strobe every 4,000. The workload run takes 2,587 cycles
 in its worst chirp (the road rings over all Doppler bins) and 2,582 on the road scene, in the sign-off
-bench run on the RTL of commit ``0d1aa9b``, which run 07 uses unchanged.
+bench run on the RTL of release 1.1, the same as release 1.0, since the narrowed sums change no output.
 
 Idle power of standard cells must stay under 15% of full load, at TT over the workload's idle and
-full-load windows. Our figures come from simulated activity of the routed netlist of run 07 in zero
+full-load windows. Our figures come from simulated activity of the routed netlist of run 08 in zero
 delay, so they hold no glitch power. They are for one engine.
 
 ===========================================  ==============  ==============
 figure at TT                                 full load (mW)  idle (mW)
 ===========================================  ==============  ==============
-standard cells                               10.374          0.804
+standard cells                               9.507           0.810
 SRAMs, Liberty power                         13.524          1.031
 SRAMs, configured figure (3 mW each)         24.0
 ===========================================  ==============  ==============
 
-The idle to full ratio of the standard cells is 7.7%. The configured figure is the one the sign-off
-configuration gives each SRAM at full rate. The sign-off power check adds it to the Liberty power, so it
-counts the SRAMs twice, and its standard-cell figure agrees with ours. For the chip budget we count each
-SRAM once, at the larger configured figure: 34.4 mW an engine at full load, and about 138 mW for the
-four engines, of which 96 mW is the SRAM estimate.
+The idle to full ratio of the standard cells is 8.5% (release 1.0: 7.7%, with 10.374 and 0.804 mW):
+the narrowed entries took 0.87 mW off full load, and idle power, mostly the clock tree and leakage,
+stayed. The configured figure is the one the sign-off configuration gives each SRAM at full rate. The
+sign-off power check adds it to the Liberty power, so it counts the SRAMs twice (47.25 mW in all, of
+which 9.52 mW are standard cells), and its standard-cell figure agrees with ours. For the chip budget we
+count each SRAM once, at the larger configured figure: 33.5 mW an engine at full load, and about 134 mW
+for the four engines, of which 96 mW is the SRAM estimate.

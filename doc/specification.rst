@@ -778,8 +778,9 @@ enable OR reset), so the synchronous reset reaches all flops. The test enable of
 ``scan_en``.
 
 Only the ``reset_sync`` flops, the strobe register, the sequencer state and the chirp cycle counter are
-never gated off. In the synthesis of commit ``0d1aa9b`` these are 28 flops, and the other 16,572 of the
-16,600 flops sit behind a clock gate, against the target of at least 92%.
+never gated off. In the routed netlist of release 1.1 these are 28 flops, and the other 14,364 of the
+14,392 flops sit behind a clock gate (release 1.0: 16,572 of 16,600), against the target of at least
+92%.
 
 With no chirp armed and AHB quiet, only the clock tree down to the root gates and the always-enabled
 leaves, the free-running flops and leakage draw power. The target is a standard-cell power in this state
@@ -968,7 +969,7 @@ region of its edge, and the pin placer puts each pin near the logic it serves wi
 least two tracks (0.096 um) from the next.
 
 =====  ==========================================================  ====  =====  ================  ======================
-edge   ports                                                       pins  layer  region (um)       placed in run 07 (um)
+edge   ports                                                       pins  layer  region (um)       placed in run 08 (um)
 =====  ==========================================================  ====  =====  ================  ======================
 north  ``clk``, ``hclk``, ``rst_n``, ``hresetn``, AHB-Lite (97)    101   M5     x 10 to 270.7     x 10.1 to 270.6
 west   ego-motion stream, ``chirp_start``                          67    M4     y 88.3 to 165.5   y 88.3 to 165.4
@@ -978,8 +979,8 @@ south  ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``       50    M5     
 
 The side pins stand above the SRAM row, and the scan pins use the south edge between the two groups, at
 least 2.16 um clear of them. No port therefore opens onto a macro. The east edge is the densest: its
-259 pins fill 24.8 um at the two-track spacing, with 77 um of region left. Most AHB pins lie between x 142
-and 166 um, and the unread inputs at the ends of the region. The clock ports sit within a 10 um span in
+259 pins fill 24.8 um at the two-track spacing, with 77 um of region left. Most AHB pins lie between x 145
+and 167 um, and the unread inputs at the ends of the region. The clock ports sit within a 10 um span in
 the middle of the north edge, so the trees start equally far from the two groups.
 
 Power grid
@@ -1109,17 +1110,18 @@ since no run can reach it, and about 2,100 flops held bits that never changed. R
 bench runs pass on the RTL of release 1.1, and ``test=hot`` reaches a span of 42 cycles and a bin sum of
 514,626 of the 524,287 that 19 bits hold (``make bound-checks``).
 
-On the routed layout of run 07, the release run of the sign-off command ran every bench run on the
-synthesized and the routed netlist from three random starts and from all ones, and all passed. Its
-power check and clock check judge the workload's power, clock-pin slew and port-register arrival. The
-project's own scripts add the rest (run record Facing pairs on the south edge):
+On the routed layout of run 08 (release 1.1), as on run 07 before it, the release run of the sign-off
+command ran every bench run on the synthesized and the routed netlist from three random starts and
+from all ones, and all passed. Its power check and clock check judge the workload's power, clock-pin
+slew and port-register arrival. The project's own scripts add the rest (run record Narrow merge sums):
 
 * the scan shift simulation of the routed netlist, which shifts its own pattern through all 24 chains
   and compares every bit at ``scan_out``;
 * the four-state reset simulation, in which the six control outputs are known from the second cycle
   after both resets;
-* the idle-to-full ratio of standard-cell power at TT, 7.7%, from simulated activity of the routed
-  netlist in the workload's two windows, and 99.8% of flops behind clock gates;
+* the idle-to-full ratio of standard-cell power at TT, 8.5% (release 1.0: 7.7%), from simulated
+  activity of the routed netlist in the workload's two windows, and 99.8% of flops behind clock gates
+  (14,364 of 14,392);
 * the SLVT share (none), the insertion delay and spread of each clock, and the utilization.
 
 

@@ -18,6 +18,7 @@ run   commit    LANES / ENTRIES    stage reached       WNS (ps)    TNS (ns)  hol
 05    ef3d620   3 / 22             routed, GDS         +61.2       0         +4.9 (FF)   965       0      117,846   17,321
 06    668c048   3 / 22             routed, GDS         +79.3       0         +8.4 (FF)   121       0      112,679   16,903
 07    7df0ced   3 / 22             routed, GDS         +65.8       0         +12.1 (FF)  22        0      112,708   16,895
+08    2d1ded2   3 / 22, 19-bit     routed, GDS         +91.4       0         +11.0 (FF)  156       0      100,978   15,224
 ====  ========  =================  ==================  ==========  ========  ==========  ========  =====  ========  ==========
 
 (e) synthesis's own estimate with a layout estimate and no repair. Runs 04 to 06 give the flow's own
@@ -36,7 +37,11 @@ Records:
 - ``07-facing-pairs.rst``: the ports back on their required edges, SRAMs in facing pairs on the south
   edge, the IR-drop share, the scan chains dealt by clock leaf, the hold target, the two power figures
   and the release run.
+- ``08-narrow-merge-sums.rst``: release 1.1, the merge sums narrowed to the longest span, the bound's
+  review and assertions, the fixed outline, the merge-region trial, the test nets' slew, the constraint
+  views, pin access, clock insertion, DRC coverage and the release run.
 
 Pictures up to run 06 are the stage pictures of ``make place`` and ``make route`` reduced with
-ImageMagick (``convert place.png -resize 640x -colors 16 PNG8:place-3.png``). ``route-7.png`` is
-``build/route/modules.png`` of run 07, written by ``scripts/module_picture.py``.
+ImageMagick (``convert place.png -resize 640x -colors 16 PNG8:place-3.png``). ``route-7.png`` and
+``route-8.png`` are ``build/route/modules.png`` of runs 07 and 08, written by
+``scripts/module_picture.py``.
