@@ -160,7 +160,7 @@ The constraint views of release 1.0 gave the sign-off slacks at SS only. They we
 in the place-and-route tool's timer, which differs from the sign-off command's timer in two ways, both
 shown on release 1.0's layout with a scoped sign-off slack run of the same layout:
 
-* the sign-off helper that sets the port budgets takes another branch there, for lack of inner timer
+* the sign-off command's SDC procedure that sets the port budgets takes another branch there, for lack of inner timer
   commands, and chose another ``clk`` register at every corner and another ``hclk`` register at SS;
 * it reads an output's reference pin as a capturing clock (the early arrival for setup, the late one for
   hold, with credit for the shared clock path), where the sign-off timer takes the late arrival for
