@@ -335,12 +335,12 @@ after the write has taken effect in the core, and any access can end in ERROR.
      - ERROR after one wait state. Nothing is done.
    * - A transfer while the link to the core is down (core in reset, or the link not yet back up)
      - ERROR. Nothing is done.
-   * - An address from 0x8028 to 0xFFFF
+   * - An address from 0x802C to 0xFFFF (0x8028 to 0xFFFF before release 1.2)
      - ERROR after the core has decoded it. Nothing is done.
    * - Accumulator window while the sequencer is not IDLE at the start of the access
      - ERROR. Nothing is done.
    * - Write to a read-only register
-     - OKAY. The write is ignored.
+     - OKAY. The write is ignored, except that a write to CHIRP_LENGTH_MAX clears it.
    * - Any other transfer
      - OKAY after wait states.
 
@@ -431,13 +431,34 @@ Reset values apply after a core reset. The fabric reset does not change any regi
      - ro
      - 0
      - [15:0] yaw rate, the ego shadow as it stands.
+   * - 0x8028
+     - CHIRP_LENGTH_MAX
+     - ro, wc
+     - 0
+     - [15:0] length of the longest chirp completed since the core left reset or since the last write
+       to this register, in ``clk`` cycles, saturating at 0xFFFF. A write of any value clears it. From
+       release 1.2.
 
 The sequencer state codes in STATUS [6:4] are 0 IDLE, 1 CLEAR, 2 LOAD, 3 RUN, 4 DRAIN and 5 OUT. The reset
 value of STATUS is that of CLEAR, which the sequencer enters when the core leaves reset. An overrun in
 the same core cycle as a write that clears the overrun bit leaves the bit set.
 
-CHIRP_LENGTH and CHIRP_COUNT change together when a chirp ends, and OVERRUN_COUNT changes when an overrun
-is counted. A read returns the value before or after such a change, not a mixture of the two.
+CHIRP_LENGTH, CHIRP_COUNT and CHIRP_LENGTH_MAX change together when a chirp ends, and OVERRUN_COUNT
+changes when an overrun is counted. A read returns the value before or after such a change, not a
+mixture of the two.
+
+CHIRP_LENGTH_MAX takes the length of an ending chirp when that length is greater than its value. A write
+to it sets it to zero, so a test case can clear it at its start and read it at its end to see whether
+any of its chirps ran past the 3,900-cycle budget. Releases 1.0 and 1.1 have no such register, and
+answer an access to 0x8028 with ERROR.
+
+The three chirp registers change at the end of cycle *t* + 1, where *t* is the cycle in which the last
+beat is accepted (see Chirp strobe). A clearing write that takes effect in the core at or before that
+edge leaves the ending chirp's length in CHIRP_LENGTH_MAX. One that takes effect later leaves zero. At
+the ports this reads as follows. A clearing write whose OKAY completed at an ``hclk`` edge before the
+start of cycle *t* leaves the chirp's length. A clearing write whose address phase was taken at an
+``hclk`` edge after the end of cycle *t* + 1 leaves zero. For a write between these two either value
+is correct.
 
 
 Patch tables
@@ -543,6 +564,19 @@ Where requests meet
      - The chirp runs to its end. Later strobes are ignored.
    * - Overrun and a write of 1 to STATUS [2] in the same core cycle
      - The overrun bit stays set.
+   * - Chirp end and a write to CHIRP_LENGTH_MAX in the same core cycle
+     - CHIRP_LENGTH_MAX holds the length of the chirp that ended. No chirp is lost to the clear.
+   * - Core reset alone, in mid-traffic
+     - CHIRP_LENGTH_MAX is zero from the first ``clk`` edge in reset, as every core register. The chirp
+       in progress is abandoned and does not count.
+   * - Fabric reset alone, in mid-traffic
+     - CHIRP_LENGTH_MAX is not changed by the reset, and a chirp in progress counts when it ends. A
+       clearing write that was in progress when ``hresetn`` fell may or may not take effect.
+   * - Read of CHIRP_LENGTH_MAX as the first access after the core reset ends
+     - ERROR until the link is up again, then OKAY with zero, or with the length of a chirp that has
+       since ended.
+   * - Read of CHIRP_LENGTH_MAX as the first access after ``hresetn`` rises
+     - The address phase is taken and the read returns the register's value as it stood in the core.
    * - ``map_tready`` held low across the next strobe
      - The chirp stays in OUT, so the strobe is an overrun. No beat is lost. The chirp ends when its last
        beat is accepted, and its length includes the time ``map_tready`` was low.

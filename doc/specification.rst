@@ -1125,6 +1125,52 @@ slew and port-register arrival. The project's own scripts add the rest (run reco
 * the SLVT share (none), the insertion delay and spread of each clock, and the utilization.
 
 
+Longest-chirp register (release 1.2)
+====================================
+
+CHIRP_LENGTH holds only the last chirp, so software that reads it between test cases cannot tell
+whether any chirp of the case ran past the 3,900-cycle budget. From release 1.2 the register
+CHIRP_LENGTH_MAX at 0x8028 holds the longest chirp completed since the core left reset or since it was
+last written (*Road-clutter engine interface*, section Register map). Releases 1.0 and 1.1 have no such
+register.
+
+* The sequencer holds the 16 bits in ``u_chirp_length_max``, a ``gated_register`` beside the chirp
+  statistics, so the register changes at the same edge as CHIRP_LENGTH and CHIRP_COUNT. It loads the
+  chirp's cycle count when a chirp ends and the count is greater, or when a chirp ends in the cycle of
+  a clearing write. A clearing write alone loads zero.
+* The register unit decodes the write (``length_max_clear``) in its register cycle, maps word index 10
+  and adds the value to its read select. The read crosses to ``hclk`` in the response words of the
+  bridge, as every register does, so a read returns one value.
+* The core reset clears the register with the rest of the core. The fabric reset does not reach it.
+
+The change is made as a functional ECO on the routed layout of release 1.1, which stays frozen. The RTL
+and testbench changes are patches in ``eco/`` that make applies to a copy of ``rtl/`` and ``tb/``.
+
+* Cone. The patched RTL is synthesized with the script of the base. Registers whose next-state logic
+  changed are the 16 new flops, ``u_regs.fault`` (the wider map of word indices) and the read data
+  flops ``u_regs.rsp_rdata[15:0]``. The fan-in cone of each, up to register outputs and ports, is copied
+  from the new netlist into the routed database under new names, and the gates of the old cones that no
+  longer drive anything are removed.
+* Clock gate. The new register's gate hangs on the leaf of the ungated ``clk`` tree nearest to its flops,
+  as the other sequencer gates do (``clknet_leaf_5_clk``, beside the gate of ``u_chirp_statistics``). That
+  leaf net is rerouted, and no other clock net changes.
+* Scan. The new flops are scan flops, stitched in one run into a chain in front of the nearest flop
+  whose gate hangs on the same leaf (a flop of ``u_chirp_statistics``), so no chain changes its clock
+  and an even count of inverting links keeps each chain's polarity. The chain file is rewritten.
+* Boundary. A copied cone reads each base register, macro output and port through a buffer of its own
+  placed at the driver, so base nets keep their load. Logic that the new netlist shares with the base
+  but that is not a register, such as the combination of ``rst_n`` and ``scan_mode`` into the core
+  reset, is copied as well, and the copy is proved equal by the equivalence checks.
+* Placement. Every cell of the base is locked. The new cells, and hold and repair buffers, are placed in
+  free sites by the detailed placer, near their pins.
+* Routing. Only nets whose pins changed are rerouted, by incremental global and detailed routing.
+* Timing. Setup and hold are repaired on the extracted layout with the routed hold target of the base,
+  10 ps at FF, at every end, SRAM pins included.
+* Sign-off. Its own configuration starts ``[frozen]`` from the routed DEF of release 1.1 and keeps pins,
+  pin order, outline, placement and the clock tree, with every removed cell and every added flop and
+  gate listed with its reason.
+
+
 Open points
 ===========
 
