@@ -4,11 +4,16 @@ DESIGN := clutter_engine
 LANES ?=
 THREADS ?= 8
 BUILD := build
+# The routed layout that the project's checks read, and under which they write
+# their results. An ECO's checks point it at the ECO's folder.
+LAYOUT := $(BUILD)
 EQUIV_BUDGET ?= 1800
 
 # DESIGN FILES
-ifneq ($(wildcard design.json),)
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON := design.json
+TESTBENCH_DIR := tb
+ifneq ($(wildcard $(DESIGN_JSON)),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 else
 RTL_FILES := $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 endif
@@ -63,7 +68,7 @@ BLACK_BOXES := fakeram_256x128
 export DESIGN_TOP := $(DESIGN)
 export LANES RTL_FILES SDC_HELPER_DIR PLATFORM_DIR SLOW_LIBS LEF_FILES DONT_USE_CELLS
 export SLOW_LAYOUT_LIBS FAST_LAYOUT_LIBS
-export BUILD_DIR := $(BUILD)
+export BUILD_DIR := $(LAYOUT)
 export SDC_FILE := $(SDC_FUNC)
 
 comma := ,
