@@ -2,10 +2,10 @@ POPPY := poppy
 STA := sta
 
 # FIGURES OF THE ROUTED LAYOUT
-FIGURES := $(BUILD)/figures
-ROUTED_NETLIST := $(BUILD)/route/$(DESIGN).v
-ROUTED_SPEF := $(BUILD)/route/$(DESIGN).spef
-ROUTED_DEF := $(BUILD)/route/$(DESIGN).def
+FIGURES := $(LAYOUT)/figures
+ROUTED_NETLIST := $(LAYOUT)/route/$(DESIGN).v
+ROUTED_SPEF := $(LAYOUT)/route/$(DESIGN).spef
+ROUTED_DEF := $(LAYOUT)/route/$(DESIGN).def
 SRAM_MASTER := fakeram_256x128
 
 # LIMITS
@@ -21,12 +21,12 @@ TYPICAL_LIBS = $(patsubst $(LAYOUT_LIB_DIR)/%,$(LIB_DIR)/%,$(call corner_libs,$(
 VT_SUFFIXES = $(subst $(space),$(comma),$(foreach vt,$(VT) $(REPAIR_VT),$(subst VT,,$(vt))))
 
 # TESTBENCH
-BENCH := $(shell python3 -c 'import json; bench = json.load(open("design.json"))["bench"]; \
+BENCH := $(shell python3 -c 'import json; bench = json.load(open("$(DESIGN_JSON)"))["bench"]; \
   print(bench["top"], bench["timescale"], *bench["files"])')
 BENCH_TOP := $(word 1,$(BENCH))
 BENCH_TIMESCALE := $(word 2,$(BENCH))
 BENCH_FILES := $(wordlist 3,$(words $(BENCH)),$(BENCH))
-BENCH_MODELS := tb/models/fakeram_256x128.sv tb/models/icg_cell.sv
+BENCH_MODELS := $(TESTBENCH_DIR)/models/fakeram_256x128.sv $(TESTBENCH_DIR)/models/icg_cell.sv
 DUT := dut
 WORKLOAD := +test=workload
 
@@ -90,7 +90,7 @@ $(POWER_DIR)/windows.txt: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES)
 # on its pins.
 activity_run = start=$$(awk '$$1 == "$(1)_start_ns" {print $$2}' $(POWER_DIR)/windows.txt); \
   end=$$(awk '$$1 == "$(1)_end_ns" {print $$2}' $(POWER_DIR)/windows.txt); \
-  $(GATE_SIM) tb/power_window.sv --top power_window --threads 1 $(WORKLOAD) +power_end_ns=$$end \
+  $(GATE_SIM) $(TESTBENCH_DIR)/power_window.sv --top power_window --threads 1 $(WORKLOAD) +power_end_ns=$$end \
     --activity $(POWER_DIR)/$(1)_nets.saif --activity-scope $(BENCH_TOP).$(DUT) \
     --activity-from $$(($$start * 1000)) > $(POWER_DIR)/$(1)_sim.log 2>&1 \
   && grep -q "^POWER window end $$end ns" $(POWER_DIR)/$(1)_sim.log \
@@ -99,7 +99,7 @@ activity_run = start=$$(awk '$$1 == "$(1)_start_ns" {print $$2}' $(POWER_DIR)/wi
     $(POWER_DIR)/$(1).saif $$start $$end > $(POWER_DIR)/$(1)_saif.log 2>&1
 
 $(POWER_DIR)/full.saif $(POWER_DIR)/idle.saif &: $(POWER_DIR)/windows.txt $(CELL_MODEL_DIR)/models.txt \
-    $(ROUTED_NETLIST) tb/power_window.sv scripts/saif_pins.py
+    $(ROUTED_NETLIST) $(TESTBENCH_DIR)/power_window.sv scripts/saif_pins.py
 	rm -f $(POWER_DIR)/full.saif $(POWER_DIR)/idle.saif
 	@$(GATE_SIM) --threads 2 $(WORKLOAD) > $(POWER_DIR)/gate.log 2>&1 & gate=$$!; \
 	( $(call activity_run,full) ) & full=$$!; \
@@ -178,7 +178,7 @@ $(FIGURES)/utilization.txt: $(ROUTED_DEF) scripts/core_utilization.py scripts/le
 # and the parasitics of the hand-off views, which sign-off's extraction gives
 # too. The sessions take one thread each, so that make -j3 runs the three.
 CLOCK_CORNERS := SS TT FF
-clock_spef = $(BUILD)/views/$(DESIGN)_$(1).spef
+clock_spef = $(LAYOUT)/views/$(DESIGN)_$(1).spef
 clock_libs = $(call corner_libs,$(VT) $(REPAIR_VT),$(1))
 clock_run = CLOCK_REPORT=$(2) CLOCK_CORNER=$(1) CLOCK_SRAM=$(SRAM_MASTER) CLOCK_MAX_PORT_OFFSET_PS=$(MAX_PORT_OFFSET_PS) \
   CLOCK_LIBS="$(call clock_libs,$(5))" CLOCK_NETLIST=$(3) CLOCK_SDC=$(SDC_FUNC) CLOCK_SPEF=$(4) \

@@ -1,13 +1,13 @@
 POPPY := poppy
-NETSIM_DIR := $(BUILD)/netsim
+NETSIM_DIR := $(LAYOUT)/netsim
 NETSIM_THREADS ?= 4
-NETSIM_NETLIST := $(BUILD)/route/$(DESIGN).v
-NETSIM_CHAINS := $(BUILD)/cts/scan_chains.tsv
+NETSIM_NETLIST := $(LAYOUT)/route/$(DESIGN).v
+NETSIM_CHAINS := $(LAYOUT)/cts/scan_chains.tsv
 NETSIM_KIT_DIR := $(PLATFORM_DIR)/verilog/stdcell
 NETSIM_KIT_MODELS := $(addprefix $(NETSIM_KIT_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
 NETSIM_CELLS := $(NETSIM_DIR)/cells_L.v $(NETSIM_DIR)/cells_SL.v
-NETSIM_MODELS := tb/models/fakeram_256x128.sv $(NETSIM_CELLS)
+NETSIM_MODELS := $(TESTBENCH_DIR)/models/fakeram_256x128.sv $(NETSIM_CELLS)
 
 # PLANTED FAULTS
 NETSIM_CUT_CHAIN ?= 7
@@ -36,14 +36,14 @@ $(NETSIM_DIR)/scan_chains.svh: $(NETSIM_CHAINS) $(NETSIM_NETLIST) scripts/scan_c
 # netsim_run: testbench top, netlist, log, extra options
 define netsim_run
 	@start=$$(date +%s); \
-	$(POPPY) sim $(NETSIM_OPTIONS) $(4) --top $(1) tb/$(1).sv $(NETSIM_MODELS) $(2) > $(3) 2>&1; \
+	$(POPPY) sim $(NETSIM_OPTIONS) $(4) --top $(1) $(TESTBENCH_DIR)/$(1).sv $(NETSIM_MODELS) $(2) > $(3) 2>&1; \
 	status=$$?; \
 	echo "$(1) on $(2): exit $$status in $$(($$(date +%s) - start)) s, log $(3)"; \
 	echo $$status > $(3).status
 endef
 
 # SCAN SHIFT
-scan-shift: tb/scan_shift_tb.sv $(NETSIM_NETLIST) $(NETSIM_DIR)/scan_chains.svh $(NETSIM_MODELS)
+scan-shift: $(TESTBENCH_DIR)/scan_shift_tb.sv $(NETSIM_NETLIST) $(NETSIM_DIR)/scan_chains.svh $(NETSIM_MODELS)
 	$(call netsim_run,scan_shift_tb,$(NETSIM_NETLIST),$(NETSIM_DIR)/scan_shift.log,-I $(NETSIM_DIR))
 	@grep -E '^ *[0-9]+ +h?clk |^chain |^scan_shift|FATAL|rror' $(NETSIM_DIR)/scan_shift.log
 	@test "$$(cat $(NETSIM_DIR)/scan_shift.log.status)" -eq 0
@@ -56,7 +56,7 @@ $(NETSIM_DIR)/scan_cut.v: $(NETSIM_NETLIST) $(NETSIM_CHAINS) scripts/cut_scan_ch
 	python3 scripts/cut_scan_chain.py --netlist $(NETSIM_NETLIST) --chains $(NETSIM_CHAINS) \
 	  --chain $(NETSIM_CUT_CHAIN) --position $(NETSIM_CUT_POSITION) --mode bypass --output $@
 
-test-scan-shift: tb/scan_shift_tb.sv $(NETSIM_DIR)/scan_cut.v $(NETSIM_DIR)/scan_chains.svh $(NETSIM_MODELS)
+test-scan-shift: $(TESTBENCH_DIR)/scan_shift_tb.sv $(NETSIM_DIR)/scan_cut.v $(NETSIM_DIR)/scan_chains.svh $(NETSIM_MODELS)
 	$(call netsim_run,scan_shift_tb,$(NETSIM_DIR)/scan_cut.v,$(NETSIM_DIR)/scan_cut.log,-I $(NETSIM_DIR))
 	@grep -E '^scan_shift|FATAL' $(NETSIM_DIR)/scan_cut.log || true
 	@log=$(NETSIM_DIR)/scan_cut.log; \
@@ -72,7 +72,7 @@ test-scan-shift: tb/scan_shift_tb.sv $(NETSIM_DIR)/scan_cut.v $(NETSIM_DIR)/scan
 	fi
 
 # FOUR-STATE RESET
-reset-state: tb/reset_state_tb.sv $(NETSIM_NETLIST) $(NETSIM_MODELS)
+reset-state: $(TESTBENCH_DIR)/reset_state_tb.sv $(NETSIM_NETLIST) $(NETSIM_MODELS)
 	$(call netsim_run,reset_state_tb,$(NETSIM_NETLIST),$(NETSIM_DIR)/reset_state.log,)
 	@sed -n '/^rst_n released/,$$p' $(NETSIM_DIR)/reset_state.log
 	@test "$$(cat $(NETSIM_DIR)/reset_state.log.status)" -eq 0
@@ -84,7 +84,7 @@ $(NETSIM_DIR)/reset_cut.v: $(NETSIM_NETLIST) scripts/cut_output_flop.py
 	@mkdir -p $(@D)
 	python3 scripts/cut_output_flop.py --netlist $(NETSIM_NETLIST) --port $(NETSIM_CUT_PORT) --output $@
 
-test-reset-state: tb/reset_state_tb.sv $(NETSIM_DIR)/reset_cut.v $(NETSIM_MODELS)
+test-reset-state: $(TESTBENCH_DIR)/reset_state_tb.sv $(NETSIM_DIR)/reset_cut.v $(NETSIM_MODELS)
 	$(call netsim_run,reset_state_tb,$(NETSIM_DIR)/reset_cut.v,$(NETSIM_DIR)/reset_cut.log,)
 	@grep -E '^reset_four_state|FATAL' $(NETSIM_DIR)/reset_cut.log || true
 	@log=$(NETSIM_DIR)/reset_cut.log; \

@@ -1,11 +1,11 @@
 OPENROAD := openroad
 
 # HAND-OFF VIEWS
-# Every view is made from whatever lies in build/route and build/final. The
-# layout files are no prerequisites, because their own rules would rebuild the
-# flow, so a checksum of them stands in.
-VIEWS := $(BUILD)/views
-VIEW_WORK := $(BUILD)/views_work
+# Every view is made from whatever lies in the route and final folders of the
+# layout. The layout files are no prerequisites, because their own rules would
+# rebuild the flow, so a checksum of them stands in.
+VIEWS := $(LAYOUT)/views
+VIEW_WORK := $(LAYOUT)/views_work
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_THREADS := 4
@@ -50,13 +50,13 @@ views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/README.txt $(VIEWS)/$(DESIGN).lef $(VIEW_
 	@cat $(foreach name,$(VIEW_MODE_CORNERS),$(VIEW_WORK)/sdc_$(name)_signoff.txt)
 
 $(VIEW_WORK)/layout.sha256: FORCE
-	$(call checksums,,$(BUILD)/route/$(DESIGN).odb $(BUILD)/route/$(DESIGN).def \
-	  $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).lef)
+	$(call checksums,,$(LAYOUT)/route/$(DESIGN).odb $(LAYOUT)/route/$(DESIGN).def \
+	  $(LAYOUT)/final/$(DESIGN).gds $(LAYOUT)/final/$(DESIGN).lef)
 
 # GDS AND ABSTRACT
 $(VIEWS)/$(DESIGN).gds: $(VIEW_WORK)/layout.sha256
 	@mkdir -p $(@D)
-	cp $(BUILD)/final/$(DESIGN).gds $@
+	cp $(LAYOUT)/final/$(DESIGN).gds $@
 
 $(VIEWS)/README.txt: tools/views.mk
 	@mkdir -p $(@D)
@@ -81,7 +81,7 @@ $(VIEWS)/README.txt: tools/views.mk
 
 $(VIEWS)/$(DESIGN).lef: $(VIEW_WORK)/layout.sha256
 	@mkdir -p $(@D)
-	cp $(BUILD)/final/$(DESIGN).lef $@
+	cp $(LAYOUT)/final/$(DESIGN).lef $@
 
 $(VIEW_WORK)/lef_check.txt: $(VIEWS)/$(DESIGN).lef $(VIEW_NETLIST) scripts/lef_ports_check.py scripts/netlist_reader.py
 	$(VIEW_RUN) python3 scripts/lef_ports_check.py --lef $< --netlist $(VIEW_NETLIST) --top $(DESIGN) \
