@@ -180,11 +180,12 @@ early: $(BUILD)/place/$(DESIGN).odb
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
-# The whole sign-off run needs about 30 GB at this size with five jobs. The
-# project's own checks of the routed layout and the hand-off views follow it,
-# and every one runs even after a failure. SIGNOFF_FLAGS takes --release or
-# --record.
-SIGNOFF_JOBS ?= 5
+# The base and the ECO layout are judged side by side, each by its own
+# configuration and with three jobs, since one whole run needs about 30 GB at
+# this size with five. The project's own checks of each routed layout and its
+# hand-off views follow, and every one runs even after a failure. SIGNOFF_FLAGS
+# takes --release or --record.
+SIGNOFF_JOBS ?= 3
 SIGNOFF_FLAGS ?=
 # The constraint views take twelve single-threaded timer sessions of about a
 # quarter of an hour each, so they run side by side.
@@ -192,19 +193,27 @@ SIGNOFF_VIEW_JOBS ?= 6
 ROUTED_CHECKS := bound-checks equiv-route scan-shift test-scan-shift reset-state test-reset-state figures test-figures \
   power-groups views views-spef-compare
 
-signoff: final
+signoff: final eco
+	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full \
+	  > $(BUILD)/signoff/full.log 2>&1 & base=$$!; \
+	signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco1 \
+	  > $(BUILD)/signoff/eco1.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	cat $(BUILD)/signoff/full.log $(BUILD)/signoff/eco1.log; \
 	for check in $(ROUTED_CHECKS); do \
 	  case $$check in views) jobs="-j $(SIGNOFF_VIEW_JOBS) VIEW_THREADS=1" ;; *) jobs="" ;; esac; \
 	  $(MAKE) --no-print-directory $$jobs $$check || { echo "$$check FAILED"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory eco-checks || { echo "eco-checks FAILED"; status=1; }; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after one has failed, so that a run shows every fault.
 # The steps after place need its layout, and fail without running if it failed.
-CI_STEPS := bench bound-checks place equiv early check
+CI_STEPS := bench bound-checks eco-bench place equiv early check
 
 ci: tools-present
 	@passed=0; failed=0; placed=yes; \
@@ -248,3 +257,59 @@ include tools/bound.mk
 
 # HAND-OFF VIEWS
 include tools/views.mk
+
+# CHECKS OF AN ECO LAYOUT
+include tools/eco_checks.mk
+
+# FUNCTIONAL ECO
+# The frozen RTL, testbench and flow of release 1.1 build the base layout. An
+# ECO patches a copy of rtl/, tb/ and design.json in the build folder and
+# carries its changed cones into the base's routed database.
+ECO := $(BUILD)/eco
+ECO_SOURCE := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_SCRIPTS := flow/common.tcl flow/settings.tcl flow/corners.tcl flow/eco.tcl flow/eco_extract.tcl flow/eco_hold.tcl flow/scan_chains.tcl \
+  flow/corner_report.tcl flow/clock_report.tcl
+
+.PHONY: eco eco-source eco-bench
+
+$(ECO_SOURCE)/inputs.sha256: FORCE
+	$(call checksums,,$(ECO_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh tb/models/*.sv))
+
+$(ECO_SOURCE)/design.json: $(ECO_SOURCE)/inputs.sha256
+	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/design.json
+	cp -r rtl tb design.json $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SOURCE) -p1 --forward --no-backup-if-mismatch --reject-file=- -s < $$patch \
+	    || { echo "$$patch does not apply"; rm -f $@; exit 1; }; \
+	done
+	python3 -B scripts/eco_design.py $(ECO_SOURCE)/design.json $(ECO_SOURCE)
+
+eco-source: $(ECO_SOURCE)/design.json
+
+eco-bench: eco-source
+	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/eco1_bench
+
+$(ECO)/route/inputs.sha256: $(ECO)/synth/$(DESIGN).v $(BUILD)/route/$(DESIGN).odb $(LAYOUT_LIB_COPIES) FORCE
+	$(call checksums,THREADS=$(THREADS),$< $(BUILD)/route/$(DESIGN).odb $(BUILD)/route/$(DESIGN).v \
+	  $(BUILD)/cts/scan_chains.tsv $(BUILD)/synth/$(DESIGN).v $(SDC_FILES) $(ECO_SCRIPTS) eco/registers.txt scripts/eco_cone.py tools/eco.mk \
+	  $(LAYOUT_LIB_COPIES))
+
+$(ECO)/final/inputs.sha256: $(ECO)/route/$(DESIGN).odb FORCE
+	$(call checksums,VT="$(VT) $(REPAIR_VT)",$< $(ECO)/route/$(DESIGN).def $(FINAL_SCRIPTS))
+
+$(ECO)/final/$(DESIGN).gds: $(ECO)/final/inputs.sha256
+	rm -f $@
+	GDS_TECHNOLOGY=$(GDS_TECHNOLOGY) GDS_LEF_FILES="$(LEF_FILES)" GDS_CELL_FILES="$(CELL_GDS_FILES)" \
+	  GDS_DEF=$(ECO)/route/$(DESIGN).def GDS_TOP=$(DESIGN) GDS_OUTPUT=$@ GDS_BLACK_BOXES="$(BLACK_BOXES)" \
+	  klayout -zz -r flow/gds_merge.py > $(ECO)/final/gds.log 2>&1 || { tail -5 $(ECO)/final/gds.log; exit 1; }
+	@tail -1 $(ECO)/final/gds.log
+
+$(ECO)/route/eco.png: $(ECO)/route/$(DESIGN).odb scripts/eco_picture.py scripts/module_picture.py scripts/lef_cells.py
+	python3 -B scripts/eco_picture.py $(ECO)/route/$(DESIGN).def $(ECO)/route/added.txt $@ $(LEF_FILES) \
+	  > $(ECO)/route/picture.log 2>&1 || { tail -5 $(ECO)/route/picture.log; exit 1; }
+
+eco: $(ECO)/final/$(DESIGN).gds $(ECO)/final/$(DESIGN).lef $(ECO)/route/eco.png
+
+include tools/eco.mk
