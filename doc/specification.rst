@@ -1083,7 +1083,9 @@ counters with its own counts, and every AHB transfer with the protocol. The runs
      - Full-amplitude patches of one word of bank 1 whose bounce paths land on the same word, dealt after
        enough new words of that bank to fill its merge buffer, so that the hot entry stays open as long
        as any entry can. The hot word then takes entry after entry over stale copies of itself. Three
-       more chirps move the bounce paths to the other banks and bins.
+       more chirps move the bounce paths to the other banks and bins. Ahead of this, a lead round of the
+       first chirp after the core reset places twelve full-amplitude patches on bin 0 of merge entry 16
+       of bank 1, so that entry's high part counts through 4 to 7.
    * - ``test=backpressure``
      - ``map_tready`` random, toggling and low across a strobe, overruns in LOAD, RUN and OUT and at the
        last beat, the sticky overrun bit, the arm bit cleared during a chirp.
