@@ -23,7 +23,7 @@ $(ECO)/synth/$(DESIGN).v: $(ECO)/synth/inputs.sha256
 $(ECO)/route/$(DESIGN).odb: $(ECO)/route/inputs.sha256
 	rm -f $(ECO)/route/$(DESIGN).odb $(ECO)/route/$(DESIGN).def $(ECO)/route/$(DESIGN).v $(ECO)/route/$(DESIGN).spef
 	mkdir -p $(ECO)/route/reports
-	python3 -B scripts/eco_cone.py --new $(ECO)/synth/$(DESIGN).v --base $(BUILD)/route/$(DESIGN).v --base-synth $(BUILD)/synth/$(DESIGN).v --top $(DESIGN) \
+	python3 -B scripts/eco_cone.py --new $(ECO)/synth/$(DESIGN).v --base $(BUILD)/route/$(DESIGN).v --top $(DESIGN) \
 	  --lef $(LEF_FILES) --changed eco/registers.txt --prefix eco1_ --output $(ECO)/route/edits.tcl \
 	  | tee $(ECO)/route/reports/cone.txt
 	STAGE=route BUILD_DIR=$(ECO) ECO_BASE=$(BUILD) ECO_EDITS=$(ECO)/route/edits.tcl ECO_CHAINS=$(BUILD)/cts/scan_chains.tsv \
