@@ -293,7 +293,7 @@ eco-bench: eco-source
 
 $(ECO)/route/inputs.sha256: $(ECO)/synth/$(DESIGN).v $(BUILD)/route/$(DESIGN).odb $(LAYOUT_LIB_COPIES) FORCE
 	$(call checksums,THREADS=$(THREADS),$< $(BUILD)/route/$(DESIGN).odb $(BUILD)/route/$(DESIGN).v \
-	  $(BUILD)/cts/scan_chains.tsv $(BUILD)/synth/$(DESIGN).v $(SDC_FILES) $(ECO_SCRIPTS) eco/registers.txt scripts/eco_cone.py tools/eco.mk \
+	  $(BUILD)/cts/scan_chains.tsv $(SDC_FILES) $(ECO_SCRIPTS) eco/registers.txt scripts/eco_cone.py tools/eco.mk \
 	  $(LAYOUT_LIB_COPIES))
 
 $(ECO)/final/inputs.sha256: $(ECO)/route/$(DESIGN).odb FORCE

@@ -51,7 +51,6 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--new", required=True, help="netlist of the patched RTL")
     parser.add_argument("--base", required=True, help="netlist of the routed database")
-    parser.add_argument("--base-synth", required=True, help="synthesized netlist of the base")
     parser.add_argument("--top", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--changed", required=True, help="regular expressions of base registers whose next state changed")
@@ -62,7 +61,6 @@ def main():
     try:
         new = read_module(arguments.new, arguments.top)
         base = read_module(arguments.base, arguments.top)
-        base_synth = read_module(arguments.base_synth, arguments.top)
     except NetlistError as error:
         sys.exit(str(error))
     if new.aliases:
@@ -90,26 +88,21 @@ def main():
 
     # SHARED LOGIC
     # A net of the new netlist whose logic is built exactly as a net of the
-    # base's synthesis, back to the same registers and ports, is taken from the
-    # database where that net still has its driver, so shared logic such as the
-    # core reset is not copied.
+    # routed database, back to the same registers, macros and ports, is taken
+    # from the database, so shared logic such as the core reset is not copied.
+    # Sizes and Vt are ignored and buffers are seen through, since repair added
+    # and resized them; logic that repair rewrote does not match.
     numbers = {}
     new_signature = Signatures(new, directions, inputs, numbers)
-    base_inputs = {net for net, direction in port_bits_of(base_synth).items() if direction == "input"}
-    base_signature = Signatures(base_synth, directions, base_inputs, numbers)
+    base_inputs = {net for net, direction in port_bits_of(base).items() if direction == "input"}
+    base_signature = Signatures(base, directions, base_inputs, numbers)
     base_by_signature = {}
-    for net in base_signature.drivers:
-        if SIMPLE_NAME.match(net):
+    for net in sorted(base_signature.drivers):
+        if SIMPLE_NAME.match(net) and not SEQUENTIAL.match(base.instances[base_signature.drivers[net][0]][0]):
             base_by_signature.setdefault(base_signature.of(net), net)
-    database_drivers = net_drivers(base, directions)
 
     def shared(net):
-        found = base_by_signature.get(new_signature.of(net))
-        if found is None or found not in database_drivers:
-            return None
-        if database_drivers[found][0] != base_signature.drivers[found][0]:
-            return None
-        return found
+        return base_by_signature.get(new_signature.of(net))
 
     reused = {}
 
@@ -255,6 +248,13 @@ def net_drivers(module, directions):
     return drivers
 
 
+# The logic function of a cell: its name without drive strength and Vt.
+def cell_function(cell):
+    name = re.sub(r"_ASAP7_75t_[A-Z]+$", "", cell)
+    name = re.sub(r"x(\d+p\d+|\d+|p\d+)(f|DC)?$", "", name)
+    return "BUF" if re.match(r"^HB\d$", name) else name
+
+
 class Signatures:
     """Numbers each net by how its logic is built, back to registers, macros and ports."""
 
@@ -296,14 +296,23 @@ class Signatures:
             cell, pins = self.module.instances[driver]
             inputs = sorted((pin, input_net) for pin, input_net in pins.items()
                             if self.directions[cell][pin] == "INPUT" and input_net is not None)
+            function = cell_function(cell)
+            if function == "BUF":
+                source = pins["A"]
+                if source not in self.known:
+                    stack.append(source)
+                    continue
+                self.known[current] = self.known[source]
+                stack.pop()
+                continue
             pending = [input_net for _, input_net in inputs if input_net not in self.known]
             if pending:
                 stack.extend(pending)
                 continue
             numbered = [(pin, self.known[input_net]) for pin, input_net in inputs]
-            if SYMMETRIC.match(cell):
+            if SYMMETRIC.match(function):
                 numbered = sorted(number for _, number in numbered)
-            self.known[current] = self.number((cell, out_pin, tuple(numbered)))
+            self.known[current] = self.number((function, out_pin, tuple(numbered)))
             stack.pop()
         return self.known[net]
 
