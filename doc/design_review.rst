@@ -8,7 +8,9 @@ bridge was specified. The floorplan was reviewed again when the SRAMs moved to t
 the ports back their required edges (F1 to F4), on the trial layout of that floorplan. For release 1.1 the
 derivation of the merge sum width and the planned RTL change were reviewed before the RTL changed, by a
 reviewer who had only the requirements, the specification and the plan, and who tried to break the span
-bound with cycle-by-cycle cases (B1 to B7). Each row gives the failing case, its severity, the fix and
+bound with cycle-by-cycle cases (B1 to B7). For release 1.2 the longest-chirp register and its ECO plan
+were reviewed in the same way before the ECO was run, from the requirements, the specification, the
+interface and the RTL patch (E1 to E9). Each row gives the failing case, its severity, the fix and
 what covers it. A test
 is named once it exists, and until then the last column says what is planned. The bench runs are those
 of *Road-clutter engine specification*, section Verification, and all seven pass in the sign-off bench run
@@ -256,3 +258,78 @@ on the RTL of commit ``0d1aa9b``. The Murphi runs are those of *Models*, section
        closed entry no longer hits. This is the design as built since release 1.0.
      - Specification, section Stall. Murphi model, whose bank pipeline advances in stall cycles (good
        run passes), and bench run ``test=stress``.
+   * - E1
+     - A clearing write whose OKAY completes 20 ``hclk`` cycles before the last beat is accepted: the
+       interface said only that either order is correct "near" a chirp's end, so the testbench could not
+       tell whether 0 is allowed. The register also changes one cycle after the acceptance, not in it.
+     - medium
+     - The interface gives the rule at the ports, as the parameter snapshot does: an OKAY before cycle
+       *t* keeps the chirp, an address phase after cycle *t* + 1 clears it, and either is correct in
+       between.
+     - Interface, section Register map. Bench run ``test=length_max`` (writes swept across chirp ends,
+       each outcome checked against the rule).
+   * - E2
+     - Previous maximum 107, a 57-cycle chirp, and a clearing write in the same core cycle as its end:
+       the design keeps 57, and a design in which the clear wins gives 0, which is also the outcome of a
+       write one cycle later. No test at the ports can tell them apart.
+     - minor
+     - The rule stays (a clear at the start of a test case must not lose a chirp that ends with it). Built
+       with ``LENGTH_MAX_PROBE``, the run finds the core cycle of each write from the register unit's
+       decode strobe, checks the exact-collision outcome and fails if no write hit it. The sign-off
+       command refuses a bench that reaches into the design, so its runs leave the probe out and cannot
+       see this case.
+     - ``make eco-probe`` (collisions hit and checked) and ``make test-eco-probe`` (a design in which the
+       clear wins fails). Not seen by the sign-off bench runs.
+   * - E3
+     - The cone copy stops only at registers and ports, so it copies the core reset logic from
+       ``rst_n``, ``scan_mode`` and ``u_reset_sync.held`` (an OR2x4, an AND2x6, an INVx11 and six large
+       buffers) and loads those nets again.
+     - medium
+     - Nets that the new netlist builds exactly as the base's synthesis did, back to the same registers
+       and ports, are taken from the routed database where their driver still stands (43 nets). Every
+       other base net that a cone reads is read through a buffer of its own at the driver, so no base net
+       gains load. The reset's final OR with ``rst_n`` is still copied, since the base built it in
+       another form, and is proved equal.
+     - ``scripts/eco_cone.py``; sign-off equiv and crossings on the ECO layout; own equivalence of the
+       ECO netlist to the patched RTL (run record ECO for the longest-chirp register).
+   * - E4
+     - The leaves nearest the new flops (``clknet_leaf_4_clk``, ``clknet_leaf_5_clk``) each drive one clock
+       gate and no flop, so "the chain of a flop on that leaf" named no chain.
+     - minor
+     - The new flops go in front of the nearest flop whose gate hangs on the same leaf, a flop of
+       ``u_chirp_statistics`` in chain 4.
+     - ``flow/eco.tcl`` (SCAN); own scan shift simulation through every chain of the ECO layout.
+   * - E5
+     - The clock gating and scan figures (14,364 of 14,392 flops gated, chains of 620 and 621) no longer
+       hold after the ECO, and sequencer registers hang on ungated leaves with one gate, not under a root
+       gate.
+     - minor
+     - Figures of the ECO layout are given beside those of release 1.1, each named by its release.
+     - Specification, sections Clock gating and Scan; README.
+   * - E6
+     - ``clknet_leaf_5_clk`` gains a sink, the new gate, so a clock net other than the new gate's own
+       changes, and ``chirp_length`` to ``rsp_rdata`` has 32.8 ps of hold at FF at that latency.
+     - minor
+     - The plan names the leaf net, which is rerouted. The sign-off clock-tree comparison reports the new
+       gate and flops and not the net, and those 17 cells are listed with their reason.
+     - Sign-off frozen and slack checks of the ECO layout.
+   * - E7
+     - A clearing write held in the bridge when ``hresetn`` falls can still reach the core up to two
+       ``clk`` cycles later, which the ports cannot show.
+     - minor
+     - The interface says such a write may or may not take effect.
+     - Interface, section Where requests meet. Bench run ``test=length_max`` (fabric reset in mid-traffic
+       accepts either).
+   * - E8
+     - The AHB-Lite table said a write to a read-only register is ignored, against the clear-on-write of
+       CHIRP_LENGTH_MAX.
+     - minor
+     - The row names the exception.
+     - Interface, section AHB-Lite slave.
+   * - E9
+     - No test covered the register yet. A map of indices up to 14 instead of 10 would answer 0x802C to
+       0x8038 with OKAY and pass.
+     - minor
+     - The testbench patch adds ``test=length_max``, which expects ERROR at 0x802C, and moves
+       ``test=bus``'s unmapped register address from 0x8028 to 0x803C.
+     - Bench runs ``test=length_max`` and ``test=bus``. Indices 12 to 14 are not accessed.

@@ -564,7 +564,8 @@ Where requests meet
      - The chirp runs to its end. Later strobes are ignored.
    * - Overrun and a write of 1 to STATUS [2] in the same core cycle
      - The overrun bit stays set.
-   * - Chirp end and a write to CHIRP_LENGTH_MAX in the same core cycle
+   * - A write to CHIRP_LENGTH_MAX that takes effect in the core in cycle *t* + 1 of a chirp's end, the
+       cycle at whose end the chirp registers change
      - CHIRP_LENGTH_MAX holds the length of the chirp that ended. No chirp is lost to the clear.
    * - Core reset alone, in mid-traffic
      - CHIRP_LENGTH_MAX is zero from the first ``clk`` edge in reset, as every core register. The chirp

@@ -1096,6 +1096,19 @@ counters with its own counts, and every AHB transfer with the protocol. The runs
      - Core resets in mid-chirp with accesses and strobes during the reset, in the first cycles after it
        and during CLEAR, 2 ns core reset pulses around an arm write, fabric resets in mid-transfer each
        followed at once by a write and a read.
+   * - ``test=length_max``
+     - From release 1.2, added by ``eco/tb.patch``. CHIRP_LENGTH_MAX after chirps of 2,578, 3,777 and
+       3,139 cycles (map back-pressure, reflectors on and off), clear and re-arm, clearing writes swept
+       across eight chirp ends and each outcome checked against the interface's rule at the ports, two
+       fabric resets and a clear cut by one during a chirp held past 0xFFFF cycles, a core reset in
+       mid-chirp with the first accesses after it, and ERROR at 0x802C. The same patch moves
+       ``test=bus``'s unmapped register address from 0x8028 to 0x803C.
+
+Which core cycle takes a clearing write cannot be seen at the ports, so ``test=length_max`` built with
+``LENGTH_MAX_PROBE`` reads it from the register unit and checks the outcome of the exact collision
+with a chirp end (``make eco-probe``, which must see at least one). The sign-off command runs the bench
+on netlists too and refuses a reference into the design, so its bench runs use the build without the
+probe, and a design in which the clear wins in that cycle passes them.
 
 In the sign-off bench run on the RTL of commit ``0d1aa9b`` all six runs pass. The road chirp takes 2,582
 cycles (``bench_road_chirp_cycles``), the same at offsets +4 and +8, and the all-Doppler rings take
