@@ -12,7 +12,8 @@ ECO_CHECK_SETTINGS := LAYOUT=$(ECO_LAYOUT) DESIGN_JSON=$(ECO_PATCHED)/design.jso
   LAYOUT_LIB_DIR=$(ECO_LAYOUT)/libs NETSIM_CHAINS=$(ECO_LAYOUT)/route/scan_chains.tsv SIGNOFF_RUN=$(ECO_SIGNOFF_RUN) \
   VIEW_SIGNOFF_PARASITICS=$(ECO_SIGNOFF_RUN)/parasitics VIEW_SIGNOFF_TIMING=$(ECO_SIGNOFF_RUN)/timing
 ECO_CHECKS := eco-equiv-route scan-shift test-scan-shift reset-state test-reset-state eco-bench-cases \
-  figures test-figures power-groups views views-spef-compare eco-abstract-pins test-eco-abstract-pins
+  eco-probe test-eco-probe figures test-figures power-groups views views-spef-compare eco-abstract-pins \
+  test-eco-abstract-pins
 
 .PHONY: eco-checks eco-equiv eco-equiv-route eco-bench-cases eco-abstract-pins test-eco-abstract-pins
 
@@ -161,3 +162,36 @@ test-eco-abstract-pins: scripts/lef_pins_compare.py scripts/lef_bury_pin.py
 	else \
 	  echo "test-eco-abstract-pins: pass, the check failed on the moved pin $(ECO_PINS_MOVED)"; \
 	fi
+
+# LONGEST-CHIRP PROBE
+# The core cycle of a clearing write shows only inside the register unit, and
+# sign-off's bench takes no reference into the design, so the length_max run
+# is built once more with its probe on the patched RTL. It must pass and hit
+# the exact collision with a chirp end; with the clear made to win, it must
+# fail at that collision.
+ECO_PROBE_DIR := $(ECO_LAYOUT)/probe
+ECO_PROBE_SIM = $(POPPY) sim $(1) $(BENCH_MODELS) $(BENCH_FILES) --top $(BENCH_TOP) --timescale $(BENCH_TIMESCALE) \
+  -I $(TESTBENCH_DIR) +define+LENGTH_MAX_PROBE --threads 2 +test=length_max
+
+.PHONY: eco-probe test-eco-probe
+
+eco-probe:
+	@mkdir -p $(ECO_PROBE_DIR)
+	$(call ECO_PROBE_SIM,$(RTL_FILES)) > $(ECO_PROBE_DIR)/probe.log 2>&1 || { tail -20 $(ECO_PROBE_DIR)/probe.log; exit 1; }
+	grep -q '^BENCH PASS' $(ECO_PROBE_DIR)/probe.log
+	awk '/^NOTE clears decoded in the cycle of the chirp end:/ { hits = $$(NF-2) } \
+	  END { if (hits + 0 < 1) exit 1; print "length_max probe: exact collisions", hits }' $(ECO_PROBE_DIR)/probe.log \
+	  || { echo "no exact collision in $(ECO_PROBE_DIR)/probe.log"; exit 1; }
+
+test-eco-probe: scripts/faults/length_max_clear_wins.patch
+	rm -rf $(ECO_PROBE_DIR)/clear_wins && mkdir -p $(ECO_PROBE_DIR)/clear_wins
+	cp --parents $(RTL_FILES) $(ECO_PROBE_DIR)/clear_wins/
+	patch -s -p1 -d $(ECO_PROBE_DIR)/clear_wins/$(ECO_PATCHED) < $<
+	$(call ECO_PROBE_SIM,$(addprefix $(ECO_PROBE_DIR)/clear_wins/,$(RTL_FILES))) > $(ECO_PROBE_DIR)/clear_wins/probe.log 2>&1; \
+	  status=$$?; \
+	  if grep -q '^BENCH FAIL' $(ECO_PROBE_DIR)/clear_wins/probe.log \
+	    && grep -q 'clear decoded 0 cycles from the chirp end' $(ECO_PROBE_DIR)/clear_wins/probe.log; then \
+	    echo "clear_wins: caught (exit $$status)"; \
+	  else \
+	    echo "clear_wins: missed (exit $$status, see $(ECO_PROBE_DIR)/clear_wins/probe.log)"; exit 1; \
+	  fi
