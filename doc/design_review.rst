@@ -285,13 +285,12 @@ on the RTL of commit ``0d1aa9b``. The Murphi runs are those of *Models*, section
        ``rst_n``, ``scan_mode`` and ``u_reset_sync.held`` (an OR2x4, an AND2x6, an INVx11 and six large
        buffers) and loads those nets again.
      - medium
-     - Nets that the new netlist builds exactly as the base's synthesis did, back to the same registers
-       and ports, are taken from the routed database where their driver still stands (43 nets). Every
-       other base net that a cone reads is read through a buffer of its own at the driver, so no base net
-       gains load. The reset's final OR with ``rst_n`` is still copied, since the base built it in
-       another form, and is proved equal.
+     - Nets that the new netlist builds exactly as the routed database does, back to the same registers
+       and ports, with buffers seen through and sizes ignored, are taken from the database (45 nets,
+       the core reset among them). Every other base net that a cone reads is read through a buffer of
+       its own at the driver, so no base net gains load.
      - ``scripts/eco_cone.py``; sign-off equiv and crossings on the ECO layout; own equivalence of the
-       ECO netlist to the patched RTL (run record ECO for the longest-chirp register).
+       ECO netlist to the patched RTL (run record Longest-chirp register as a functional ECO).
    * - E4
      - The leaves nearest the new flops (``clknet_leaf_4_clk``, ``clknet_leaf_5_clk``) each drive one clock
        gate and no flop, so "the chain of a flop on that leaf" named no chain.

@@ -13,6 +13,28 @@ commit ``49f87cc`` (run record Narrow merge sums), unless a sentence names anoth
 flow's timer with propagated clocks and parasitics from the routes. "Sign-off" marks the sign-off
 command's runs on this layout.
 
+Release 1.2
+===========
+
+Release 1.2 adds one register, CHIRP_LENGTH_MAX at 0x8028 (*Road-clutter engine interface*, section
+Register map), as a functional ECO on the routed layout of release 1.1 (run record Longest-chirp
+register as a functional ECO). For the chip this changes the following.
+
+* The register map. 0x8028 answers OKAY and reads the longest chirp, where releases 1.0 and 1.1 answer
+  ERROR. Software that probed 0x8028 for an error must use 0x802C to 0x803C.
+* Nothing at the boundary. The outline and every pin of the abstract, supply pins included, equal
+  those of release 1.1 in direction, use, layer and shape (``make eco-checks``, ``eco-abstract-pins``).
+  Every base cell keeps its place and size, and the clock trees keep their buffers.
+* The views. GDS, LEF, Liberty models, netlist, chain file, SPEF and constraints are made again from the
+  ECO layout into ``build/eco/views`` and checked as those of release 1.1. The chip must take these,
+  since the netlist, the scan chains and the parasitics differ. Chain 4 holds 637 flops, 16 more than
+  before, so a load shifts in 3.2 us at 200 MHz.
+* Timing at the boundary barely moves. The ``clk`` insertion rises by 0.2 ps at each corner (270.1,
+  205.5 and 169.8 ps at SS, TT and FF), the port registers stay within 14.2 ps of the mean, the
+  models stay within 0.85 ps of flat timing, and the worst hold inside the block at FF is +11.1 ps.
+* The sections below give the figures of release 1.1 unless they name release 1.2. Standard-cell power
+  at full load is 9.425 mW at TT in release 1.2 against 9.507 mW, with the same idle figure.
+
 Outline and pins
 ================
 

@@ -780,7 +780,8 @@ enable OR reset), so the synchronous reset reaches all flops. The test enable of
 Only the ``reset_sync`` flops, the strobe register, the sequencer state and the chirp cycle counter are
 never gated off. In the routed netlist of release 1.1 these are 28 flops, and the other 14,364 of the
 14,392 flops sit behind a clock gate (release 1.0: 16,572 of 16,600), against the target of at least
-92%.
+92%. The ECO of release 1.2 adds 16 gated flops, 14,380 of 14,408. The sequencer's registers hang on
+ungated ``clk`` leaves through their own gate, with no root gate above it.
 
 With no chirp armed and AHB quiet, only the clock tree down to the root gates and the always-enabled
 leaves, the free-running flops and leakage draw power. The target is a standard-cell power in this state
@@ -806,7 +807,8 @@ chain file written after the clock tree.
 
 * ``SCAN_CHAINS`` is 24. In run 08 (release 1.1) the 14,390 scan flops form 23 ``clk`` chains of 620 or
   621 flops and one ``hclk`` chain of 109 flops, which runs from ``scan_in[23]`` to ``scan_out[23]``. One
-  load shifts in 3.1 us at 200 MHz. Release 1.0 had 16,598 scan flops in chains of 716 or 717.
+  load shifts in 3.1 us at 200 MHz. Release 1.0 had 16,598 scan flops in chains of 716 or 717. The ECO
+  of release 1.2 adds its 16 flops to chain 4, which then holds 637 flops, so a load shifts in 3.2 us.
 * The two ``reset_sync`` flops have an asynchronous set and are not scanned.
 * The SDFH output is QN, so a chain inverts at every stage.
 * ``scan_en`` opens all clock gates. In scan mode ``rst_n`` asserts ``core_reset`` directly (see Resets).
