@@ -19,9 +19,12 @@ run   commit    LANES / ENTRIES    stage reached       WNS (ps)    TNS (ns)  hol
 06    668c048   3 / 22             routed, GDS         +79.3       0         +8.4 (FF)   121       0      112,679   16,903
 07    7df0ced   3 / 22             routed, GDS         +65.8       0         +12.1 (FF)  22        0      112,708   16,895
 08    2d1ded2   3 / 22, 19-bit     routed, GDS         +91.4       0         +11.0 (FF)  156       0      100,978   15,224
+09    ca8eab2   3 / 22, 19-bit     ECO, routed, GDS    +96.3 (o)   0         +11.1 (FF)  6 (g)     0      101,823   15,306
 ====  ========  =================  ==================  ==========  ========  ==========  ========  =====  ========  ==========
 
-(e) synthesis's own estimate with a layout estimate and no repair. Runs 04 to 06 give the flow's own
+(o) the flow's timer on OpenROAD's extraction with sign-off's via resistances, which the ECO stage
+judges on; sign-off gave the same +96.3 and +11.1 ps. (g) the incremental global route of the ECO's
+changed nets alone, not a count over the whole die as in the rows above. (e) synthesis's own estimate with a layout estimate and no repair. Runs 04 to 06 give the flow's own
 timer; the sign-off figures of runs 04, 06 and 07 are in their records. (i) ideal clocks, AHB inputs with a
 minimum input delay of 0 against 75 ps of hold uncertainty, left for the clock-tree stage.
 
@@ -40,8 +43,12 @@ Records:
 - ``08-narrow-merge-sums.rst``: release 1.1, the merge sums narrowed to the longest span, the bound's
   review and assertions, the fixed outline, the merge-region trial, the test nets' slew, the constraint
   views, pin access, clock insertion, DRC coverage and the release run.
+- ``09-longest-chirp-eco.rst``: release 1.2, the longest-chirp register as a functional ECO on the routed
+  layout of release 1.1: its review, the cone copy, clock gate, scan, placement, routing and hold on
+  sign-off's extraction, the ``[frozen]`` figures and the sign-off runs of the ECO layout.
 
 Pictures up to run 06 are the stage pictures of ``make place`` and ``make route`` reduced with
 ImageMagick (``convert place.png -resize 640x -colors 16 PNG8:place-3.png``). ``route-7.png`` and
 ``route-8.png`` are ``build/route/modules.png`` of runs 07 and 08, written by
-``scripts/module_picture.py``.
+``scripts/module_picture.py``. ``eco-9.png`` is ``build/eco/route/eco.png`` of run 09, written by
+``scripts/eco_picture.py``.
