@@ -42,3 +42,31 @@ $(ECO)/final/$(DESIGN).lef: $(ECO)/final/inputs.sha256
 	rm -f $@
 	STAGE=final BUILD_DIR=$(ECO) $(LAYPNR) -threads $(THREADS) -exit flow/final.tcl > $(ECO)/final/lef.log 2>&1 \
 	  || { tail -20 $(ECO)/final/lef.log; exit 1; }
+
+# WHOLE-DIE OVERFLOW
+# The same fresh global route of every net on the base's and on the ECO's
+# routed database (flow/overflow_count.tcl), since the ECO stage's own report
+# covers only the edges that its rerouted nets cross. The databases are read as
+# they lie, after make final and make eco, and are not prerequisites, so that
+# no stage runs from here.
+ECO_OVERFLOW := $(ECO)/overflow
+ECO_OVERFLOW_SCRIPTS := flow/overflow_count.tcl flow/common.tcl flow/settings.tcl
+
+.PHONY: eco-overflow
+
+eco-overflow: $(ECO_OVERFLOW)/base/overflow.txt $(ECO_OVERFLOW)/eco/overflow.txt
+	@grep -H global_route_overflow_gcells $^
+
+$(ECO_OVERFLOW)/base/overflow.txt: $(ECO_OVERFLOW_SCRIPTS)
+	$(call overflow_run,$(BUILD)/route/$(DESIGN).odb)
+
+$(ECO_OVERFLOW)/eco/overflow.txt: $(ECO_OVERFLOW_SCRIPTS)
+	$(call overflow_run,$(ECO)/route/$(DESIGN).odb)
+
+define overflow_run
+	@test -s $(1) || { echo "$(1) is missing: run make final and make eco"; exit 1; }
+	rm -f $@
+	mkdir -p $(@D)
+	OVERFLOW_DB=$(1) OVERFLOW_DIR=$(@D) $(LAYPNR) -threads $(THREADS) -exit flow/overflow_count.tcl > $(@D)/run.log 2>&1 \
+	  || { tail -20 $(@D)/run.log; exit 1; }
+endef
