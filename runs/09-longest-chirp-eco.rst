@@ -107,10 +107,28 @@ setup / hold, flow's timer, OpenROAD's          +96.3 at SS / +11.1 at FF
 extraction
 ==============================================  ==========================  =========================
 
-The base's figure of 156 overflowing gcell edges comes from its full global route. The ECO's
-incremental session reports only the edges over which it routed, 6, each one track over the adjusted
-capacity, five of them at x = 206 and 239 um within 15 um of the south edge and one at y = 80 um. The two
-figures are not of the same kind, and the full congestion of the ECO layout was not measured again.
+The base's figure of 156 overflowing gcell edges comes from its full global route, after repair on
+global routes. The ECO's incremental session reports only the edges over which it routed, 6, each one
+track over the adjusted capacity, five of them at x = 206 and 239 um within 15 um of the south edge and
+one at y = 80 um. The two figures are not of the same kind.
+
+``make eco-overflow`` (commit ``a0e8332``, after the layout) counts both layouts the same way:
+``flow/overflow_count.tcl`` drops every signal net's wires and the stored route markers in its session,
+routes all nets afresh on M2 to M7 with the flow's 25% adjustment, and counts the markers of that route:
+
+==============================  ===========  ===========
+fresh global route, whole die   release 1.1  ECO layout
+==============================  ===========  ===========
+nets routed                     108,982      109,827
+overflowing gcell edges         122          144
+==============================  ===========  ===========
+
+The ECO adds 22 edges (18%), each one track over the adjusted capacity, as are the base's. The added
+edges lie where the ECO's cells went: within 20 um of the south edge at x = 200 to 240 um (23 against 9
+in the base) and at x = 180 to 200 um, y = 60 to 100 um (13 against 3). Two fresh routes of nearly the
+same nets share only 47 of their marked edges, so a single edge says little; the count and where the
+counts moved are the figure. The detailed router left no marker on the ECO layout, and the sign-off
+command's routing check passed.
 
 ``make eco`` repeats: two runs of the stage at eight threads wrote byte-identical DEF files. The stage
 takes about 13 minutes at eight threads, of which the cone script takes one, the edits, placement,
@@ -278,8 +296,9 @@ What failed or went unchecked
   build with the probe, where a design in which the clear wins fails (``make test-eco-probe``).
 - The first ECO layout took shared nets from the base's synthesized netlist by name, and the sign-off
   equivalence check failed 16 registers on it; the layout judged here is the mended one.
-- The ECO's global-route overflow was counted over its rerouted nets alone (6 gcell edges); the die as
-  a whole was not counted again, against 156 in release 1.1.
+- The ECO's incremental session counted overflow over its rerouted nets alone (6 gcell edges). The
+  whole-die count of ``make eco-overflow`` (144 against 122 for release 1.1, section Placement,
+  routing and repair) came after the layout, with a fresh route that is not the flow's own route of either layout.
 - 100 new cells were placed more than 12 rows from their first place, since the rows around
   ``u_regs`` are full; timing was met with them there.
 - The DRC check ran on the 105 windows of its own draw; no other seed was run on the ECO layout.
