@@ -282,15 +282,129 @@ The equivalence chain of the ECO first ended with no answer: the routed netlist 
 synthesis in mode settled left 8,434 clock points undecided. That was the layout whose shared nets were
 wrong (section Cone); on the mended layout the proof passed in 45 s.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a clean clone of commit ``b2221ce``, whose layout
+inputs are those of ``ca8eab2``, with an empty build folder. ``make final eco`` built both layouts there
+in 516 s at eight threads. An earlier clean clone of ``31a7abf``, with the same layout inputs, had
+rebuilt both layouts from an empty folder into the same files as the ones judged above (DEF, netlists,
+scan chains and LEF byte for byte; GDS and SPEF apart from their dates). The slacks, cell counts, wire
+length, power and ``[frozen]`` figures of both sign-off runs below equal those of the runs before them
+(run 08's release run and the ECO's scoped runs above).
+
+The first attempt did not finish. The project's checks that need no sign-off report were started by
+the same make targets in the same build folder beside the two sign-off runs, and memory ran out six
+minutes in: the kernel's out-of-memory killer ended the ECO configuration's run, whose main process
+then held 11.7 GB. The command was started again with nothing beside it, and the two runs side by side
+then used up to 37 GB of the machine's 47 GB. The checks beside the first attempt (base:
+``bound-checks``, ``equiv-route``, ``scan-shift``, ``reset-state``, ``figures`` and their tests, 22
+minutes, and the views, 21 minutes; ECO: ``eco-checks`` without the power groups and the SPEF
+comparison, 44 minutes) all passed, except that the views' comparisons with sign-off's slacks stopped
+for want of the sign-off reports. ``make signoff`` then found the equivalence proofs, the figures'
+simulations and power runs and the views' timer sessions up to date; the scan and reset simulations,
+the probe, the planted-fault tests, the power groups and the comparisons with sign-off's reports ran
+again inside it.
+
+The command took 145 minutes: the two sign-off runs side by side with three jobs each, 127 and 132
+minutes, then 14 minutes of the project's checks. Base configuration, ``signoff/clutter_engine.toml``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 31 s
+    PASS  size         2 of 2 items passed, 31 s
+    PASS  structure    7 of 7 items passed, 56 s
+    PASS  crossings    6 of 6 items passed, 324 s
+    PASS  lvs          7 of 7 items passed, 393 s
+    PASS  bench        11 of 11 items passed, 559 s
+    PASS  placement    4 of 4 items passed, 705 s
+    PASS  equiv        6 of 6 items passed, 939 s
+    PASS  rtl          7 of 7 items passed, 1213 s
+    PASS  coverage     3 of 3 items passed, 1588 s
+    PASS  grid         7 of 7 items passed, 1739 s
+    PASS  electrical   13 of 13 items passed, 2603 s
+    PASS  parasitics   3 of 3 items passed, 2606 s
+    PASS  slack        39 of 39 items passed, 2609 s
+    PASS  corners      11 of 11 items passed, 2609 s
+    PASS  macros       7 of 7 items passed, 2960 s
+    PASS  power        4 of 4 items passed, 5804 s
+    PASS  exceptions   3 of 3 items passed, 5942 s
+    PASS  constrained  19 of 19 items passed, 5942 s
+    PASS  clocks       16 of 16 items passed, 5942 s
+    PASS  sdc          21 of 21 items passed, 5942 s
+    PASS  gatesim      14 of 14 items passed, 6098 s
+    PASS  routing      6 of 6 items passed, 6372 s
+    PASS  ir           2 of 2 items passed, 6380 s
+    PASS  drc          3 of 3 items passed, 7503 s
+    PASS  mutants      2 of 2 items passed, 7610 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    figures: ... synth_cells=87630 ... wire_length_um=1.0291e+06 power_mw=47.247 period_ns=1
+    setup_slack_ns=0.096677 hold_slack_ns=0.009176 ...
+    SIGNOFF PASS clutter_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Mutants 30 of 30 and 20 of 20 (mutant 96 of release 1.1 caught), lines 99.4% and branches 99.3%.
+
+ECO configuration, ``signoff/clutter_engine_eco1.toml``::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 30 s
+    PASS  design       14 of 14 items passed, 31 s
+    PASS  structure    7 of 7 items passed, 64 s
+    PASS  grid         7 of 7 items passed, 191 s
+    PASS  crossings    6 of 6 items passed, 219 s
+    PASS  equiv        6 of 6 items passed, 394 s
+    PASS  frozen       6 of 6 items passed, 404 s
+    PASS  lvs          7 of 7 items passed, 532 s
+    PASS  bench        12 of 12 items passed, 768 s
+    PASS  rtl          7 of 7 items passed, 939 s
+    PASS  macros       7 of 7 items passed, 1224 s
+    PASS  placement    4 of 4 items passed, 1649 s
+    PASS  coverage     3 of 3 items passed, 1650 s
+    PASS  electrical   13 of 13 items passed, 2190 s
+    PASS  parasitics   3 of 3 items passed, 2193 s
+    PASS  slack        39 of 39 items passed, 2197 s
+    PASS  corners      11 of 11 items passed, 2197 s
+    PASS  power        4 of 4 items passed, 3537 s
+    PASS  ir           2 of 2 items passed, 5052 s
+    PASS  routing      6 of 6 items passed, 6072 s
+    PASS  exceptions   3 of 3 items passed, 6503 s
+    PASS  constrained  19 of 19 items passed, 6503 s
+    PASS  clocks       16 of 16 items passed, 6504 s
+    PASS  sdc          21 of 21 items passed, 6504 s
+    PASS  gatesim      16 of 16 items passed, 7067 s
+    PASS  drc          3 of 3 items passed, 7873 s
+    PASS  mutants      2 of 2 items passed, 7937 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    figures: ... synth_cells=86478 ... wire_length_um=1.0506e+06 power_mw=47.288 period_ns=1
+    setup_slack_ns=0.096348 hold_slack_ns=0.011118 ...
+    SIGNOFF PASS clutter_engine_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The frozen check read 0 changes on pins, pin order, outline, placement and clock tree beyond the listed
+exceptions, with cells_added=971, cells_removed=126, cells_resized=0, cells_moved=0 and
+nets_rerouted=2120 against the goals 1,100, 150, 0, 0 and 2,500.
+
+The project's checks of ``make signoff`` after the two runs, in the same build::
+
+    base: scan_shift 24 of 24 chains; reset_four_state 6 of 6; idle_power_ratio 0.085, gated_flops_share
+          0.9981, slvt_share 0.0000; Liberty worst_difference_ps 0.85; six constraint views
+          worst_difference_ps 0.000; SPEF total_ours_pf 176.1655 at each corner; power groups
+    eco:  eco-equiv-route, scan-shift, test-scan-shift, reset-state, test-reset-state, eco-bench-cases,
+          eco-probe, test-eco-probe, figures, test-figures, power-groups, views, views-spef-compare,
+          eco-abstract-pins, test-eco-abstract-pins: all passed; idle_power_ratio 0.086, Liberty
+          worst_difference_ps 0.85, six constraint views 0.000, SPEF 180.7598 pF at each corner
+    make signoff: exit 0
+
+Every planted-fault test failed as it should. ``make eco-overflow`` on the two layouts of this run counted
+122 and 144 overflowing gcell edges, as before.
+
 What failed or went unchecked
 -----------------------------
 
-- No whole sign-off run and no release run. ``make signoff SIGNOFF_FLAGS=--release`` now judges both
-  configurations side by side and then both layouts' own checks; it was not run, so neither
-  configuration has ``SIGNOFF PASS`` with the release bars at this commit, and the length of that run
-  is not measured. The ECO configuration ran every check in two scoped runs; the base configuration
-  ran only its bench checks again (bench, coverage, mutants, gatesim: all passed, mutants 30 of 30 and
-  20 of 20), since its layout, RTL and flow did not change after its release run.
+- The first attempt at the release run ran out of memory with the project's checks beside the two
+  sign-off runs (section Release run); the second, with nothing beside them, passed. The project's
+  checks that had passed beside the first attempt were found up to date by the second and not run
+  again; their planted-fault tests ran again.
 - The sign-off bench runs cannot see the exact collision of a clearing write with a chirp end, because
   the sign-off command refuses a bench that reaches into the design. ``make eco-probe`` checks it in a
   build with the probe, where a design in which the clear wins fails (``make test-eco-probe``).
@@ -301,5 +415,9 @@ What failed or went unchecked
   routing and repair) came after the layout, with a fresh route that is not the flow's own route of either layout.
 - 100 new cells were placed more than 12 rows from their first place, since the rows around
   ``u_regs`` are full; timing was met with them there.
-- The DRC check ran on the 105 windows of its own draw; no other seed was run on the ECO layout.
+- DRC ran on part of the die. After the release run, ``signoff run signoff/clutter_engine_eco1.toml
+  --only drc --seed 2`` and ``--seed 3`` (three jobs each, side by side, 24 minutes) passed on that
+  layout, each on 105 windows with no judged marker; with the release run's draw they covered 207 of
+  the die's 522 windows (distinct windows counted from their clipped GDS files). The other 315 windows
+  of the ECO layout were not checked.
 - The SRAM figures rest on its typical-only Liberty view and are estimates.

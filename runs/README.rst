@@ -20,13 +20,18 @@ run   commit    LANES / ENTRIES    stage reached       WNS (ps)    TNS (ns)  hol
 07    7df0ced   3 / 22             routed, GDS         +65.8       0         +12.1 (FF)  22        0      112,708   16,895
 08    2d1ded2   3 / 22, 19-bit     routed, GDS         +91.4       0         +11.0 (FF)  156       0      100,978   15,224
 09    ca8eab2   3 / 22, 19-bit     ECO, routed, GDS    +96.3 (o)   0         +11.1 (FF)  6 (g)     0      101,823   15,306
+09r   b2221ce   3 / 22, 19-bit     release run, both   +96.3 (s)   0         +11.1 (FF)  144 (w)   0      101,823   15,306
 ====  ========  =================  ==================  ==========  ========  ==========  ========  =====  ========  ==========
 
 (o) the flow's timer on OpenROAD's extraction with sign-off's via resistances, which the ECO stage
 judges on; sign-off gave the same +96.3 and +11.1 ps. (g) the incremental global route of the ECO's
-changed nets alone, not a count over the whole die as in the rows above. (e) synthesis's own estimate with a layout estimate and no repair. Runs 04 to 06 give the flow's own
-timer; the sign-off figures of runs 04, 06 and 07 are in their records. (i) ideal clocks, AHB inputs with a
-minimum input delay of 0 against 75 ps of hold uncertainty, left for the clock-tree stage.
+changed nets alone, not a count over the whole die as in the rows above. (s) run 09r is the release run
+of both configurations from an empty build folder, which rebuilt run 09's layout: the sign-off command's
+figures of the ECO layout, with the base at +96.7 and +9.2 ps. (w) ``make eco-overflow`` on that layout,
+a fresh global route of the whole die (122 on the base layout). (e) synthesis's own estimate with a
+layout estimate and no repair. Runs 04 to 06 give the flow's own timer; the sign-off figures of runs 04,
+06 and 07 are in their records. (i) ideal clocks, AHB inputs with a minimum input delay of 0 against 75
+ps of hold uncertainty, left for the clock-tree stage.
 
 Records:
 
@@ -45,7 +50,8 @@ Records:
   views, pin access, clock insertion, DRC coverage and the release run.
 - ``09-longest-chirp-eco.rst``: release 1.2, the longest-chirp register as a functional ECO on the routed
   layout of release 1.1: its review, the cone copy, clock gate, scan, placement, routing and hold on
-  sign-off's extraction, the ``[frozen]`` figures and the sign-off runs of the ECO layout.
+  sign-off's extraction, the ``[frozen]`` figures, the sign-off runs of the ECO layout and the
+  release run of both configurations.
 
 Pictures up to run 06 are the stage pictures of ``make place`` and ``make route`` reduced with
 ImageMagick (``convert place.png -resize 640x -colors 16 PNG8:place-3.png``). ``route-7.png`` and
