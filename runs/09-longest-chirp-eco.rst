@@ -415,9 +415,14 @@ What failed or went unchecked
   routing and repair) came after the layout, with a fresh route that is not the flow's own route of either layout.
 - 100 new cells were placed more than 12 rows from their first place, since the rows around
   ``u_regs`` are full; timing was met with them there.
-- DRC ran on part of the die. After the release run, ``signoff run signoff/clutter_engine_eco1.toml
-  --only drc --seed 2`` and ``--seed 3`` (three jobs each, side by side, 24 minutes) passed on that
-  layout, each on 105 windows with no judged marker; with the release run's draw they covered 207 of
-  the die's 522 windows (distinct windows counted from their clipped GDS files). The other 315 windows
-  of the ECO layout were not checked.
+- DRC ran on part of the die. After the release run, the sign-off command's DRC check ran alone on
+  the ECO layout of that run with seeds 2 to 12 (``signoff run signoff/clutter_engine_eco1.toml --only
+  drc --seed N -j 3``, each into a folder of its own, four or five side by side, 24 to 28 minutes
+  each); each passed on 105 windows with no judged marker. With the release run's draw, the twelve
+  draws covered 328 of the die's 522 windows, and 78 of the 95 windows that hold a cell added by the
+  ECO. ``scripts/drc_windows.py --die 280.692 175.5 --grid 29 18 --def build/eco/route/clutter_engine.def
+  --cells build/eco/route/added.txt RUN_FOLDERS`` counts them from the windows' clipped GDS files on a
+  29 by 18 grid of the die; it failed, as it should, on grids of 26 by 16, 30 by 18 and 29 by 17, on a
+  folder with no window and on a listed cell that the DEF does not place. The other 194 windows, 17 of
+  them with added cells, were not checked.
 - The SRAM figures rest on its typical-only Liberty view and are estimates.
