@@ -3,22 +3,63 @@ DESIGN := clutter_engine
 # overrides it for a trial synthesis only.
 LANES ?=
 THREADS ?= 8
+
+# SPEED GRADE
+# Without GRADE the 1.0 GHz grade is built: release 1.1's base layout here, and
+# release 1.2's ECO layout from it (see FUNCTIONAL ECO below). GRADE=1g2 builds
+# the 1.2 GHz grade from scratch in a folder of its own, from the RTL of release
+# 1.2 (rtl/ with the patches in eco/, copied into that folder), with the
+# constraints in constraints/1g2, the settings that flow/grade_1g2.tcl changes
+# and its own sign-off configuration. The 1.0 GHz grade reads none of these.
+GRADE ?=
+ifeq ($(GRADE),)
 BUILD := build
+CONSTRAINTS := constraints
+CONFIGURATION := $(DESIGN)
+GRADE_SETTINGS :=
+else ifeq ($(GRADE),1g2)
+BUILD := build/$(GRADE)
+CONSTRAINTS := constraints/$(GRADE)
+CONFIGURATION := $(DESIGN)_$(GRADE)
+GRADE_SETTINGS := flow/grade_$(GRADE).tcl
+GRADE_PERIOD_NS := 0.833
+else
+$(error GRADE is empty for the 1.0 GHz grade or 1g2 for the 1.2 GHz grade, not $(GRADE))
+endif
 # The routed layout that the project's checks read, and under which they write
 # their results. An ECO's checks point it at the ECO's folder.
 LAYOUT := $(BUILD)
 EQUIV_BUDGET ?= 1800
 
 # DESIGN FILES
+# A grade's design file and sources are the patched copy in its folder, made by
+# the rule under SPEED GRADE SOURCES; its file list is the base's, moved there.
+ifeq ($(GRADE),)
 DESIGN_JSON := design.json
 TESTBENCH_DIR := tb
-ifneq ($(wildcard $(DESIGN_JSON)),)
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+GRADE_SOURCE_FILE :=
 else
-RTL_FILES := $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+GRADE_SOURCE := $(BUILD)/src
+DESIGN_JSON := $(GRADE_SOURCE)/design.json
+TESTBENCH_DIR := $(GRADE_SOURCE)/tb
+GRADE_SOURCE_FILE := $(GRADE_SOURCE)/design.json
 endif
-SDC_FUNC := constraints/func.sdc
-SDC_FILES := $(wildcard constraints/*.sdc)
+BASE_DESIGN_JSON := design.json
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+ifneq ($(wildcard $(BASE_DESIGN_JSON)),)
+BASE_RTL_FILES := $(call design_files,$(BASE_DESIGN_JSON))
+else
+BASE_RTL_FILES := $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+endif
+ifneq ($(GRADE),)
+RTL_FILES := $(addprefix $(GRADE_SOURCE)/,$(BASE_RTL_FILES))
+else ifneq ($(DESIGN_JSON),$(BASE_DESIGN_JSON))
+RTL_FILES := $(call design_files,$(DESIGN_JSON))
+else
+RTL_FILES := $(BASE_RTL_FILES)
+endif
+SDC_FUNC := $(CONSTRAINTS)/func.sdc
+SDC_FILES := $(wildcard $(CONSTRAINTS)/*.sdc)
 SDC_HELPER_DIR := /opt/signoff
 
 # KIT
@@ -66,7 +107,7 @@ CELL_GDS_FILES := $(foreach vt,$(VT) $(REPAIR_VT),$(PLATFORM_DIR)/gds/asap7sc7p5
 BLACK_BOXES := fakeram_256x128
 
 export DESIGN_TOP := $(DESIGN)
-export LANES RTL_FILES SDC_HELPER_DIR PLATFORM_DIR SLOW_LIBS LEF_FILES DONT_USE_CELLS
+export LANES RTL_FILES SDC_HELPER_DIR PLATFORM_DIR SLOW_LIBS LEF_FILES DONT_USE_CELLS GRADE_SETTINGS
 export SLOW_LAYOUT_LIBS FAST_LAYOUT_LIBS
 export BUILD_DIR := $(LAYOUT)
 export SDC_FILE := $(SDC_FUNC)
@@ -86,12 +127,12 @@ define checksums
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-FLOOR_SCRIPTS := flow/common.tcl flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
-  flow/scan_swap.tcl
-PLACE_SCRIPTS := flow/common.tcl flow/settings.tcl flow/place.tcl flow/pins.tcl flow/scan_chains.tcl flow/scan_stitch.tcl \
-  flow/report.tcl
+FLOOR_SCRIPTS := flow/common.tcl flow/settings.tcl $(GRADE_SETTINGS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+  flow/pdn.tcl flow/scan_swap.tcl
+PLACE_SCRIPTS := flow/common.tcl flow/settings.tcl $(GRADE_SETTINGS) flow/place.tcl flow/pins.tcl flow/scan_chains.tcl \
+  flow/scan_stitch.tcl flow/report.tcl
 
-$(BUILD)/synth/inputs.sha256: FORCE
+$(BUILD)/synth/inputs.sha256: $(GRADE_SOURCE_FILE) FORCE
 	$(call checksums,LANES=$(LANES) VT="$(VT)" THREADS=$(THREADS),$(RTL_FILES) $(SDC_FILES) tools/synth.tcl)
 
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(DESIGN).v FORCE
@@ -100,11 +141,11 @@ $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(DESIGN).v FORCE
 $(BUILD)/place/inputs.sha256: $(BUILD)/floorplan/$(DESIGN).odb FORCE
 	$(call checksums,THREADS=$(THREADS),$< $(SDC_FILES) $(PLACE_SCRIPTS))
 
-CTS_SCRIPTS := flow/common.tcl flow/settings.tcl flow/corners.tcl flow/cts.tcl flow/scan_chains.tcl flow/scan_restitch.tcl \
+CTS_SCRIPTS := flow/common.tcl flow/settings.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/cts.tcl flow/scan_chains.tcl flow/scan_restitch.tcl \
   flow/corner_report.tcl flow/clock_report.tcl
-ROUTE_SCRIPTS := flow/common.tcl flow/settings.tcl flow/corners.tcl flow/route.tcl flow/corner_report.tcl \
+ROUTE_SCRIPTS := flow/common.tcl flow/settings.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/route.tcl flow/corner_report.tcl \
   flow/clock_report.tcl
-FINAL_SCRIPTS := flow/common.tcl flow/settings.tcl flow/final.tcl flow/gds_merge.py
+FINAL_SCRIPTS := flow/common.tcl flow/settings.tcl $(GRADE_SETTINGS) flow/final.tcl flow/gds_merge.py
 
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(DESIGN).odb $(LAYOUT_LIB_COPIES) FORCE
 	$(call checksums,THREADS=$(THREADS),$< $(SDC_FILES) $(CTS_SCRIPTS) $(LAYOUT_LIB_COPIES))
@@ -175,10 +216,10 @@ check: $(BUILD)/place/$(DESIGN).odb
 	scripts/test_check_floorplan.sh
 
 early: $(BUILD)/place/$(DESIGN).odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/early
+	signoff run signoff/$(CONFIGURATION).toml --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/early
 
-bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
+bench: $(GRADE_SOURCE_FILE)
+	signoff run signoff/$(CONFIGURATION).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
 # The base and the ECO layout are judged side by side, each by its own
 # configuration and with three jobs, since one whole run needs about 30 GB at
@@ -313,3 +354,26 @@ $(ECO)/route/eco.png: $(ECO)/route/$(DESIGN).odb scripts/eco_picture.py scripts/
 eco: $(ECO)/final/$(DESIGN).gds $(ECO)/final/$(DESIGN).lef $(ECO)/route/eco.png
 
 include tools/eco.mk
+
+# SPEED GRADE SOURCES
+# A grade is built from the RTL and testbench of release 1.2: a copy of rtl/,
+# tb/ and design.json with the patches in eco/ applied, whose design file then
+# names the copies and gives the grade's core clock.
+ifneq ($(GRADE),)
+$(GRADE_SOURCE)/inputs.sha256: FORCE
+	$(call checksums,GRADE=$(GRADE) PERIOD=$(GRADE_PERIOD_NS),$(sort $(wildcard eco/*.patch)) $(BASE_DESIGN_JSON) \
+	  $(BASE_RTL_FILES) $(wildcard tb/*.sv tb/*.svh tb/models/*.sv) scripts/eco_design.py scripts/grade_design.py)
+
+$(GRADE_SOURCE)/design.json: $(GRADE_SOURCE)/inputs.sha256
+	rm -rf $(GRADE_SOURCE)/rtl $(GRADE_SOURCE)/tb $(GRADE_SOURCE)/design.json
+	cp -r rtl tb $(BASE_DESIGN_JSON) $(GRADE_SOURCE)/
+	for patch in $(sort $(wildcard eco/*.patch)); do \
+	  patch -d $(GRADE_SOURCE) -p1 --forward --no-backup-if-mismatch --reject-file=- -s < $$patch \
+	    || { echo "$$patch does not apply"; rm -f $@; exit 1; }; \
+	done
+	python3 -B scripts/eco_design.py $(GRADE_SOURCE)/design.json $(GRADE_SOURCE)
+	python3 -B scripts/grade_design.py $(GRADE_SOURCE)/design.json clk $(GRADE_PERIOD_NS)
+
+.PHONY: grade-source
+grade-source: $(GRADE_SOURCE)/design.json
+endif

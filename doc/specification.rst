@@ -1188,6 +1188,196 @@ and testbench changes are patches in ``eco/`` that make applies to a copy of ``r
   gate listed with its reason.
 
 
+Speed grade at 1.2 GHz (release 1.3)
+====================================
+
+The emulator's next synthesizer samples at 300 MS/s, so a second grade of the engine runs its core clock
+at four times that rate, 1.2 GHz, a period of 0.833 ns. The grade has the function of release 1.2,
+CHIRP_LENGTH_MAX included, and the same ports, pin shapes, pin order and outline, so either grade takes
+the same place on the chip. Its limits are the 1.0 GHz grade's except for the core clock's functional
+period and the SRAM power at full rate.
+
+What changes
+------------
+
+==========================================  ========================  ========================
+item                                        1.0 GHz grade             1.2 GHz grade
+==========================================  ========================  ========================
+``clk`` in ``func``                         1.000 ns                  0.833 ns
+reset and crossing bounds                   1,000 ps                  833 ps
+core scan ports in ``func`` (40%)           400 ps                    333.2 ps
+SRAM power at full rate                     3.0 mW                    3.6 mW
+block's share of the 3% IR drop             1.0%                      0.6% (see Power and IR drop)
+the rig's 4 us chirp                        4,000 cycles              4,800 cycles
+constraints                                 ``constraints/``          ``constraints/1g2/``
+build                                       release 1.1 base, then    from the patched RTL, in
+                                            the ECO of release 1.2    ``build/1g2``
+sign-off configuration                      ``clutter_engine_eco1``   ``clutter_engine_1g2``
+==========================================  ========================  ========================
+
+Everything else stays: the RTL of release 1.2 (``rtl/`` with the patches in ``eco/``), the testbench and
+its cases, the corners, the 5% derate, the 30 ps and 8 ps uncertainties, ``hclk`` at 400 MHz with 75 ps,
+scan shift at 200 MHz on both clocks, the port delays in ns (the logic outside does not get faster with
+our clock), M1 to M7, the 3% IR-drop limit, at most 25% SLVT cells, the idle ratio of 15% with 92% of
+flops gated, the one-cycle stall and the 3,900-cycle chirp budget. The die, core rows, pin placement,
+power grid and the SRAM positions of the 1.0 GHz floorplan are used as they are.
+
+The crossing and reset bounds keep their reasons at 833 ps. A command word is bounded to one core period
+from the ``hclk`` edge that raises request, and the core captures it two or more core edges after its
+synchronizer first sees request high, so every bit has settled at least one core period before the
+capture, whatever the period. The same holds for the response words in ``hclk``, whose period is longer
+still. The bounds are therefore the grade's period, not the 1.0 GHz grade's.
+
+Budget
+------
+
+The budget comes from the routed layout of release 1.2 (the ECO layout) with its own extraction, timed with
+the grade's constraints at SS for setup and at FF for hold (``scripts/grade_budget.tcl``, which groups
+every endpoint's worst path by its start and end). The 1.0 GHz column is the same layout with the 1.0 GHz
+constraints. Every class inside ``clk`` loses 166.7 ps. Ports lose the same, since their external delays
+stay in ns, and the core scan ports 100 ps.
+
+===================================================  ============  ============  =========
+path class (setup at SS)                             1.0 GHz (ps)  0.833 ns      endpoints
+===================================================  ============  ============  =========
+bank write-sum register into its SRAM's write data   +96.3         -70.7         512
+lane stage 1 to stage 2                              +102.8        -64.2         332
+lane request register to the combined slots          +106.3        -60.7         116
+combined slots to the merge entries                  +107.1        -59.9         842
+register unit read data (the ECO's cones)            +110.8        -56.2         129
+merge buffer to merge buffer                         +112.1        -54.9         15,698
+lane stage 2 to stage 3                              +127.3        -39.7         79
+stall into merge-entry gate enables                  +128.5        -38.5         276
+``map_tready`` into the skid select and FIFO         +129.1        -37.9         260
+lane stage 4 to the request register                 +132.5        -34.5         561
+merge buffer to the fetch's table address            +136.0        -31.0         25
+stall into lane gate enables                         +139.7        -27.3         42
+lane stage 3 to stage 4                              +139.9        -27.1         83
+lane request register to the merge match             +157.9        -9.1          268
+stall into the combined slots' gate enables          +159.4        -7.6          7
+core reset fan-out                                   +170.7        +3.7          1,469
+output ports (``ego_tready``, ``map_*``)             +195.5        +28.5         259
+input ports (``chirp_start``, ``ego_*``)             +252.9        +85.9         50
+SRAM read data into the bank and fetch registers     +429 or more  +262 or more  1,024
+crossings (bounded to one core period)               +639.2        +472.2        87
+===================================================  ============  ============  =========
+
+The stall's decision reaches three classes of gate enables, and the worst, the merge entries at -38.5 ps,
+sets its shortfall. Hold at FF is +11.1 ps at worst on this layout at either period, since hold does not
+depend on the period.
+
+Per SRAM, the clock lever's room is the read-data slack and the input hold:
+
+=========  ===============  ================  ===============  ============
+SRAM       write data (ps)  address and       read data (ps)   input hold
+                            controls (ps)                      at FF (ps)
+=========  ===============  ================  ===============  ============
+bank 0     -66.8            +102.9            +274.7           +24.2
+bank 1     -69.7            +102.9            +309.9           +20.2
+bank 2     -63.7            +68.4             +262.2           +20.4
+bank 3     -70.7            +40.7             +301.4           +20.4
+table 0    +302.5           +451.0            +326.3           +21.3
+table 1    +303.9           +455.7            +335.0           +20.9
+table 2    +311.7           +427.8            +384.0           +15.2
+table 3    +316.5           +438.3            +388.7           +17.8
+=========  ===============  ================  ===============  ============
+
+The 1.0 GHz layout was repaired only to a setup margin of 50 ps at placement, so its slack says little
+about what the same RTL can reach when it is synthesized and repaired for 0.833 ns. The table is the
+shortfall that the levers below must cover, and the classes that they are judged by.
+
+Levers
+------
+
+We use the levers in this order, and each one only where the one before leaves a class short.
+
+1. Synthesis at the grade's period. Synthesis reads the grade's constraints and maps the lane arithmetic,
+   the merge adds and the saturating write sums for 0.833 ns. Cost: more cells and area than at 1.0 ns.
+2. Timing repair in LVT at placement, after the tree and on global routes, by sizing, buffering and
+   restructuring. Cost: area and switching power, and more cells on the congested south edge.
+3. SLVT by threshold swap alone, freed only when LVT repair leaves paths under the margin, so it lands on
+   the critical cones. Cost: leakage, which counts most in the idle figure, and the 25% limit.
+4. Clock delay at a bank SRAM. A delay of X gives its write data and address X, and takes X from its read
+   data and its input hold at FF. The read data has 262 ps or more, but the input hold has only 20 to
+   24 ps, and the flow's 10 ps routed hold target leaves 10 to 14 ps. Beyond that, hold buffers would sit
+   on the same write-data pins and give the delay back at SS. The lever is worth at most about 10 ps, so
+   it is kept in reserve for a last few picoseconds on bank write data.
+5. Placing the bank logic in regions lost 76 ps on release 1.1 (design review, finding F2). No new reason
+   has come up, so it is not used. The SRAMs stay where the 1.0 GHz floorplan puts them, because no class
+   above runs to or from a macro except the bank write data, whose registers already sit in the channel
+   beside their SRAM.
+
+An RTL change is the last lever. It needs a report that shows a path the other levers cannot close, must
+keep the function, the four-cycle read-modify-write frame, the cycle counts and the one-cycle stall, and
+must pass the locked testbench unchanged. The candidate for each short class is:
+
+* Bank write data. Form, at the read-data register, the upper bits' increment and an all-ones flag of each
+  32-bit bin from the SRAM output, whose path has 262 ps to spare. The write cycle then holds only the add
+  of the partial sum's width, a carry select of the upper bits and the saturation.
+* Lane stage 1 to stage 2. Register the recoded multiplier digits of ``ux`` and ``uy`` in stage 1, so stage
+  2 holds only the partial-product tree. The stage count does not change.
+* Lane request to combined slots, and slots to merge entries. Register the pairwise word-equality bits of
+  the lanes' requests with the request register, from the stage-4 word addresses, so the combine holds
+  only the adds.
+* Merge buffer to merge buffer. Split each entry's bin add at the carry select that the high part already
+  uses, with the carry of the low half registered with the match.
+* Stall into gate enables. Duplicate the four banks' full terms for each group of gates, so each OR sits
+  next to its enables. The fallback rule (stall while any bank has fewer than ``LANES`` free entries)
+  changes the cycle counts and is not a candidate for this grade.
+* ``map_tready``. Its budget is fixed by the port delay in ns. Its fan-out to the 256 skid selects is
+  buffered as a tree, and as the last resort the skid select is registered, which keeps the AXI4-Stream
+  behaviour because the skid register already holds one beat.
+* Register unit read data. These are the ECO's cones, placed beside a frozen layout. A fresh build places
+  them with the rest of the register unit, so no RTL change is foreseen.
+
+Threshold voltage
+-----------------
+
+Synthesis maps to LVT alone, and SLVT cells enter only by threshold swap on paths that LVT repair leaves
+under the margin, as in the 1.0 GHz flow. The 1.0 GHz layouts have no SLVT cell. We plan for the grade to
+need few, and the limit of 25% of cells is a bound, not a target. An SLVT cell leaks several times its
+LVT twin at TT, and idle power is mostly the clock tree and leakage, so the idle ratio is the figure that
+SLVT would move first.
+
+The bench strobes every 4,000 cycles, 3.33 us at 1.2 GHz, while the rig's chirp of 4 us is 4,800 cycles.
+The idle ratio is therefore judged twice: at the bench's spacing, as for the 1.0 GHz grade, and at the
+rig's, with full load taken as the full-load window's energy plus the rest of the 4 us chirp at the idle
+window's power, over 4 us. With release 1.2's figures (9.425 mW and 0.810 mW) the rig's ratio is 10.1%,
+against 8.6% at the bench's spacing. The figures of the routed grade are in its run record, and both
+ratios must stay within 15%.
+
+Power and IR drop
+-----------------
+
+Each SRAM draws 3.6 mW at full rate at 1.2 GHz, the 3 mW of the 1.0 GHz grade scaled with the access rate,
+so the eight draw 28.8 mW. The standard cells' switching power rises with the clock too, by about a fifth,
+and the grade has more cells. With the 1.0 GHz standard-cell figure of 9.5 mW scaled by 1.2, an engine
+draws about 40 mW at full load, against 33.5 mW at 1.0 GHz, counting each SRAM once.
+
+The chip grid carries four engines. Its drop scales with their current, so our estimate for it of 1.3% to
+2.7% at 1.0 GHz becomes about 1.6% to 3.2%. At the top of that range the chip grid alone passes 3%, so the
+1.2 GHz grade can be used only with the bump landing of the lower estimate (source points on the straps
+under each pad), which the integration notes state. The block's own drop was 0.30% at 1.0 GHz in the
+sign-off run of release 1.2, and scales to about 0.36% at the grade's power. We give the block 0.6% of the
+3%, which leaves the chip grid 2.4%, and the grade's sign-off configuration holds the block to 0.6% with a
+goal on ``ir_drop_pct``. The 3% of the limits remains the bar that fails the run.
+
+===========================  ==================================  =====  ==========
+level (1.2 GHz grade)        path                                share  at 0.7 V
+===========================  ==================================  =====  ==========
+chip grid on M8 and M9       bumps to the block's M7 pins        2.4%   16.8 mV
+block                        M7 pins to the cells                0.6%   4.2 mV
+===========================  ==================================  =====  ==========
+
+Hand-off
+--------
+
+The grade hands off the same views as the 1.0 GHz grade: GDS, LEF, Liberty at SS, TT and FF written one
+corner per session from constraints without a driving cell, the routed netlist and its chain file, SPEF
+and SDC by mode and corner. Its LEF pins must equal the 1.0 GHz grade's, shape for shape, and the
+project's check compares them.
+
+
 Open points
 ===========
 

@@ -1,4 +1,8 @@
 source [file join [file dirname [info script]] settings.tcl]
+# A speed grade's settings file changes some of the shared settings.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
 set top $::env(DESIGN_TOP)
 
 proc read_libraries {} {

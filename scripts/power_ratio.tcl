@@ -1,4 +1,12 @@
-lassign $argv full_file idle_file windows_file max_ratio report_file
+# Usage: power_ratio.tcl FULL IDLE WINDOWS MAX_RATIO REPORT [RIG_CHIRP_NS]
+# The ratio is idle over full-load standard-cell power. With RIG_CHIRP_NS, the
+# full load is also taken over a chirp of that length, as the rig strobes: the
+# full-load window's energy plus the rest of the chirp at the idle window's
+# power, over the chirp; the idle power over that is the rig's ratio.
+if {[llength $argv] ni {5 6}} {
+  error "usage: power_ratio.tcl FULL IDLE WINDOWS MAX_RATIO REPORT ?RIG_CHIRP_NS?"
+}
+lassign $argv full_file idle_file windows_file max_ratio report_file rig_chirp_ns
 set keys {power_sequential_mw power_combinational_mw power_clock_mw power_macro_mw power_total_mw
   power_standard_cells_mw}
 
@@ -33,6 +41,7 @@ foreach window {full idle} {
     error "$windows_file: no $window window"
   }
   lappend lines "window_${window}_ns $start $end"
+  set length($window) [expr {$end - $start}]
 }
 
 # POWER OF BOTH WINDOWS
@@ -51,6 +60,19 @@ if {$full_cells <= 0.0} {
 set ratio [expr {$idle_cells / $full_cells}]
 set verdict [expr {$ratio <= $max_ratio ? "pass" : "fail"}]
 lappend lines [format "idle_power_ratio: %.3f (at most %s) %s" $ratio $max_ratio $verdict]
+if {$rig_chirp_ns ne ""} {
+  if {![string is double -strict $rig_chirp_ns] || $rig_chirp_ns < $length(full)} {
+    error "rig chirp of $rig_chirp_ns ns is not a number at least as long as the full-load window ($length(full) ns)"
+  }
+  set rig_cells [expr {($full_cells * $length(full) + $idle_cells * ($rig_chirp_ns - $length(full))) / $rig_chirp_ns}]
+  set rig_ratio [expr {$idle_cells / $rig_cells}]
+  set rig_verdict [expr {$rig_ratio <= $max_ratio ? "pass" : "fail"}]
+  lappend lines [format "full_load_rig_chirp_mw %.4f over %s ns" $rig_cells $rig_chirp_ns]
+  lappend lines [format "idle_power_ratio_rig: %.3f (at most %s) %s" $rig_ratio $max_ratio $rig_verdict]
+  if {$rig_verdict ne "pass"} {
+    set verdict fail
+  }
+}
 set report [open $report_file w]
 foreach line $lines {
   puts $line

@@ -1,0 +1,4 @@
+# SETTINGS OF THE 1.2 GHZ SPEED GRADE
+# Sourced after flow/settings.tcl when the grade is built; each line changes a
+# setting of the 1.0 GHz grade, with its reason. The outline, rows, pins and
+# power grid are the 1.0 GHz grade's and are not changed here.
