@@ -13,6 +13,12 @@ MAX_IDLE_POWER_RATIO := 0.15
 MIN_GATED_FLOPS_SHARE := 0.92
 MAX_SLVT_SHARE := 0.25
 MAX_PORT_OFFSET_PS := 30
+# The rig strobes a chirp every 4 us, 4,000 cycles at 1.0 GHz and 4,800 at
+# 1.2 GHz, while the bench strobes every 4,000 cycles; the idle ratio is also
+# judged over the rig's chirp. Its negative test plants an idle power of 14% of
+# full load, which the bench's ratio passes, over a chirp 20% longer than the
+# full-load window, as the 1.2 GHz grade's is, and expects the rig's to fail.
+RIG_CHIRP_NS := 4000
 
 # LIBRARIES
 # Power and the gated-flop count read the kit's own typical Liberty files. The
@@ -21,8 +27,8 @@ TYPICAL_LIBS = $(patsubst $(LAYOUT_LIB_DIR)/%,$(LIB_DIR)/%,$(call corner_libs,$(
 VT_SUFFIXES = $(subst $(space),$(comma),$(foreach vt,$(VT) $(REPAIR_VT),$(subst VT,,$(vt))))
 
 # TESTBENCH
-BENCH := $(shell python3 -c 'import json; bench = json.load(open("$(DESIGN_JSON)"))["bench"]; \
-  print(bench["top"], bench["timescale"], *bench["files"])')
+BENCH := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; bench = json.load(open("$(DESIGN_JSON)"))["bench"]; \
+  print(bench["top"], bench["timescale"], *bench["files"])'))
 BENCH_TOP := $(word 1,$(BENCH))
 BENCH_TIMESCALE := $(word 2,$(BENCH))
 BENCH_FILES := $(wordlist 3,$(words $(BENCH)),$(BENCH))
@@ -133,7 +139,7 @@ $(POWER_DIR)/full.txt $(POWER_DIR)/idle.txt &: $(POWER_DIR)/full.saif $(POWER_DI
 
 $(FIGURES)/power_ratio.txt: $(POWER_DIR)/full.txt $(POWER_DIR)/idle.txt scripts/power_ratio.tcl
 	$(call check_report,tclsh scripts/power_ratio.tcl $(POWER_DIR)/full.txt $(POWER_DIR)/idle.txt \
-	  $(POWER_DIR)/windows.txt $(MAX_IDLE_POWER_RATIO) $@)
+	  $(POWER_DIR)/windows.txt $(MAX_IDLE_POWER_RATIO) $@ $(RIG_CHIRP_NS))
 
 power-ratio: $(FIGURES)/power_ratio.txt
 	$(call judge,$<)
@@ -242,6 +248,15 @@ test-figures: $(POWER_DIR)/full.txt $(POWER_DIR)/idle.txt $(ROUTED_NETLIST) $(RO
 	$(call expect_failure,power_swapped,^idle_power_ratio: .* fail$$,tclsh scripts/power_ratio.tcl \
 	  $(TEST_DIR)/swapped_full.txt $(TEST_DIR)/swapped_idle.txt $(POWER_DIR)/windows.txt $(MAX_IDLE_POWER_RATIO) \
 	  $(TEST_DIR)/power_swapped.txt)
+	awk 'NR == FNR { if ($$1 == "power_standard_cells_mw") full = $$2; next } \
+	  $$1 == "power_standard_cells_mw" { $$2 = sprintf("%.6f", 0.14 * full) } { print }' \
+	  $(POWER_DIR)/full.txt $(POWER_DIR)/idle.txt > $(TEST_DIR)/idle_at_14pct.txt
+	$(call expect_failure,power_rig_chirp,^idle_power_ratio_rig: .* fail$$,tclsh scripts/power_ratio.tcl \
+	  $(POWER_DIR)/full.txt $(TEST_DIR)/idle_at_14pct.txt $(POWER_DIR)/windows.txt $(MAX_IDLE_POWER_RATIO) \
+	  $(TEST_DIR)/power_rig_chirp.txt $$(awk '$$1 == "full_start_ns" {start = $$2} $$1 == "full_end_ns" {end = $$2} \
+	    END {print 1.2 * (end - start)}' $(POWER_DIR)/windows.txt))
+	@grep -q '^idle_power_ratio: 0.140 (at most $(MAX_IDLE_POWER_RATIO)) pass$$' $(TEST_DIR)/power_rig_chirp.txt \
+	  || { echo "test power_rig_chirp: the bench's ratio of the planted idle power is not 0.140 and passing"; exit 1; }
 	grep -v '^power_macro_mw ' $(POWER_DIR)/full.txt > $(TEST_DIR)/no_macro_full.txt
 	$(call expect_failure,power_section,no figure power_macro_mw,tclsh scripts/power_ratio.tcl \
 	  $(TEST_DIR)/no_macro_full.txt $(POWER_DIR)/idle.txt $(POWER_DIR)/windows.txt $(MAX_IDLE_POWER_RATIO) \
