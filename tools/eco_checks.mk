@@ -138,12 +138,15 @@ eco-bench-cases:
 # ABSTRACT PINS
 # The top was built with the base's abstract, so the ECO's must keep every pin
 # shape, layer and direction, and the outline.
+# A speed grade's abstract is compared with the 1.0 GHz grade's by the same
+# rules, with ABSTRACT_PINS_BASE set to that abstract.
 ECO_PINS_DIR := $(ECO_LAYOUT)/abstract_pins
 ECO_PINS_MOVED := ahb_hsel
+ABSTRACT_PINS_BASE ?= $(BUILD)/final/$(DESIGN).lef
 
 eco-abstract-pins: scripts/lef_pins_compare.py scripts/lef_ports_check.py
 	@mkdir -p $(ECO_PINS_DIR)
-	python3 -B scripts/lef_pins_compare.py --base $(BUILD)/final/$(DESIGN).lef --changed $(ECO_LAYOUT)/final/$(DESIGN).lef \
+	python3 -B scripts/lef_pins_compare.py --base $(ABSTRACT_PINS_BASE) --changed $(ECO_LAYOUT)/final/$(DESIGN).lef \
 	  --top $(DESIGN) --output $(ECO_PINS_DIR)/compare.txt
 
 # A copy of the ECO's abstract with one pin moved 2 um into the block must fail
@@ -153,7 +156,7 @@ test-eco-abstract-pins: scripts/lef_pins_compare.py scripts/lef_bury_pin.py
 	python3 scripts/lef_bury_pin.py --lef $(ECO_LAYOUT)/final/$(DESIGN).lef --macro $(DESIGN) --pin $(ECO_PINS_MOVED) \
 	  --depth 2.0 --output $(ECO_PINS_DIR)/moved.lef
 	@rm -f $(ECO_PINS_DIR)/moved.txt
-	@if python3 -B scripts/lef_pins_compare.py --base $(BUILD)/final/$(DESIGN).lef --changed $(ECO_PINS_DIR)/moved.lef \
+	@if python3 -B scripts/lef_pins_compare.py --base $(ABSTRACT_PINS_BASE) --changed $(ECO_PINS_DIR)/moved.lef \
 	    --top $(DESIGN) --output $(ECO_PINS_DIR)/moved.txt > $(ECO_PINS_DIR)/moved.log 2>&1; then \
 	  echo "test-eco-abstract-pins: FAIL, the check passed a moved pin"; exit 1; \
 	elif [ "$$(grep '^pin ' $(ECO_PINS_DIR)/moved.txt | cut -d: -f1 | sort -u)" != "pin $(ECO_PINS_MOVED)" ] \

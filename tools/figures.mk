@@ -15,9 +15,7 @@ MAX_SLVT_SHARE := 0.25
 MAX_PORT_OFFSET_PS := 30
 # The rig strobes a chirp every 4 us, 4,000 cycles at 1.0 GHz and 4,800 at
 # 1.2 GHz, while the bench strobes every 4,000 cycles; the idle ratio is also
-# judged over the rig's chirp. Its negative test plants an idle power of 14% of
-# full load, which the bench's ratio passes, over a chirp 20% longer than the
-# full-load window, as the 1.2 GHz grade's is, and expects the rig's to fail.
+# judged over the rig's chirp (see test-power-rig-chirp-fails below).
 RIG_CHIRP_NS := 4000
 
 # LIBRARIES
@@ -34,7 +32,11 @@ BENCH_TIMESCALE := $(word 2,$(BENCH))
 BENCH_FILES := $(wordlist 3,$(words $(BENCH)),$(BENCH))
 BENCH_MODELS := $(TESTBENCH_DIR)/models/fakeram_256x128.sv $(TESTBENCH_DIR)/models/icg_cell.sv
 DUT := dut
-WORKLOAD := +test=workload
+# The workload runs at the first clock's period of the design file, as sign-off
+# runs it, so that a speed grade's power is taken at its own clock.
+BENCH_PERIOD_NS := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; \
+  print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])'))
+WORKLOAD := +test=workload +period_ns=$(BENCH_PERIOD_NS)
 
 .PHONY: figures power-ratio power-groups gated-share slvt-share clock-figures test-figures test-clock-figures
 
@@ -83,8 +85,9 @@ define read_windows
 	test "$$(cut -d' ' -f1 $(2) | tr '\n' ' ')" = "$(WINDOW_KEYS) "
 endef
 
-$(POWER_DIR)/windows.txt: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES)
+$(POWER_DIR)/windows.txt: $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) $(DESIGN_JSON)
 	@mkdir -p $(@D)
+	@test -n "$(BENCH_PERIOD_NS)" || { echo "no clock period in $(DESIGN_JSON)"; exit 1; }
 	$(RTL_SIM) --threads 4 $(WORKLOAD) > $(POWER_DIR)/rtl.log 2>&1 || { tail -20 $(POWER_DIR)/rtl.log; exit 1; }
 	grep -q '^BENCH PASS' $(POWER_DIR)/rtl.log
 	$(call read_windows,$(POWER_DIR)/rtl.log,$@)
@@ -154,7 +157,7 @@ SIGNOFF_POWER = $(wildcard $(SIGNOFF_RUN)/power/instances.tsv)
 POWER_GROUPS = python3 -B scripts/power_groups.py $(ROUTED_NETLIST) --liberty $(TYPICAL_LIBS) \
   --column "project full" $(POWER_DIR)/full_instances.tsv \
   $(if $(SIGNOFF_POWER),--column "sign-off full" $(SIGNOFF_POWER) \
-    --configured "sign-off full" signoff/$(DESIGN).limits.toml --report "sign-off full" $(SIGNOFF_RUN)/report.json \
+    --configured "sign-off full" $(LIMITS_FILE) --report "sign-off full" $(SIGNOFF_RUN)/report.json \
     --difference "project full" "sign-off full") \
   --column "project idle" $(POWER_DIR)/idle_instances.tsv
 
@@ -251,12 +254,12 @@ test-figures: $(POWER_DIR)/full.txt $(POWER_DIR)/idle.txt $(ROUTED_NETLIST) $(RO
 	awk 'NR == FNR { if ($$1 == "power_standard_cells_mw") full = $$2; next } \
 	  $$1 == "power_standard_cells_mw" { $$2 = sprintf("%.6f", 0.14 * full) } { print }' \
 	  $(POWER_DIR)/full.txt $(POWER_DIR)/idle.txt > $(TEST_DIR)/idle_at_14pct.txt
-	$(call expect_failure,power_rig_chirp,^idle_power_ratio_rig: .* fail$$,tclsh scripts/power_ratio.tcl \
-	  $(POWER_DIR)/full.txt $(TEST_DIR)/idle_at_14pct.txt $(POWER_DIR)/windows.txt $(MAX_IDLE_POWER_RATIO) \
-	  $(TEST_DIR)/power_rig_chirp.txt $$(awk '$$1 == "full_start_ns" {start = $$2} $$1 == "full_end_ns" {end = $$2} \
-	    END {print 1.2 * (end - start)}' $(POWER_DIR)/windows.txt))
-	@grep -q '^idle_power_ratio: 0.140 (at most $(MAX_IDLE_POWER_RATIO)) pass$$' $(TEST_DIR)/power_rig_chirp.txt \
-	  || { echo "test power_rig_chirp: the bench's ratio of the planted idle power is not 0.140 and passing"; exit 1; }
+	@if awk '$$1 == "full_start_ns" {start = $$2} $$1 == "full_end_ns" {end = $$2} \
+	    END {exit !($(RIG_CHIRP_NS) >= 1.1 * (end - start))}' $(POWER_DIR)/windows.txt; then \
+	  $(MAKE) --no-print-directory test-power-rig-chirp-fails; \
+	else \
+	  $(MAKE) --no-print-directory test-power-rig-chirp-equal; \
+	fi
 	grep -v '^power_macro_mw ' $(POWER_DIR)/full.txt > $(TEST_DIR)/no_macro_full.txt
 	$(call expect_failure,power_section,no figure power_macro_mw,tclsh scripts/power_ratio.tcl \
 	  $(TEST_DIR)/no_macro_full.txt $(POWER_DIR)/idle.txt $(POWER_DIR)/windows.txt $(MAX_IDLE_POWER_RATIO) \
@@ -275,6 +278,26 @@ test-figures: $(POWER_DIR)/full.txt $(POWER_DIR)/idle.txt $(ROUTED_NETLIST) $(RO
 	head -c 100000000 $(ROUTED_DEF) > $(TEST_DIR)/cut.def
 	$(call expect_failure,utilization_cut,cut short,python3 -B scripts/core_utilization.py $(TEST_DIR)/cut.def \
 	  $(TEST_DIR)/utilization_cut.txt $(LEF_FILES))
+
+# The planted idle power of 14% of full load passes the bench's ratio. Where the
+# rig's chirp is a tenth or more longer than the full-load window (4,800 cycles
+# against 4,000 at 1.2 GHz), the rig's ratio must fail on it. Where the two are
+# about equal (1.0 GHz), the rig's ratio must read the bench's within 0.002.
+.PHONY: test-power-rig-chirp-fails test-power-rig-chirp-equal
+test-power-rig-chirp-fails:
+	$(call expect_failure,power_rig_chirp,^idle_power_ratio_rig: .* fail$$,tclsh scripts/power_ratio.tcl \
+	  $(POWER_DIR)/full.txt $(TEST_DIR)/idle_at_14pct.txt $(POWER_DIR)/windows.txt $(MAX_IDLE_POWER_RATIO) \
+	  $(TEST_DIR)/power_rig_chirp.txt $(RIG_CHIRP_NS))
+	@grep -q '^idle_power_ratio: 0.140 (at most $(MAX_IDLE_POWER_RATIO)) pass$$' $(TEST_DIR)/power_rig_chirp.txt \
+	  || { echo "test power_rig_chirp: the bench's ratio of the planted idle power is not 0.140 and passing"; exit 1; }
+
+test-power-rig-chirp-equal:
+	tclsh scripts/power_ratio.tcl $(POWER_DIR)/full.txt $(TEST_DIR)/idle_at_14pct.txt $(POWER_DIR)/windows.txt \
+	  $(MAX_IDLE_POWER_RATIO) $(TEST_DIR)/power_rig_chirp.txt $(RIG_CHIRP_NS) > $(TEST_DIR)/power_rig_chirp.log
+	@awk '$$1 == "idle_power_ratio:" {bench = $$2} $$1 == "idle_power_ratio_rig:" {rig = $$2} \
+	  END {if (bench == "" || rig == "" || rig - bench > 0.002 || bench - rig > 0.002) exit 1; \
+	       print "test power_rig_chirp: the rig'"'"'s ratio", rig, "reads the bench'"'"'s", bench}' \
+	  $(TEST_DIR)/power_rig_chirp.txt || { echo "test power_rig_chirp: the rig's ratio is not the bench's"; exit 1; }
 
 # The clock checks are tried at SS alone: a port register clocked straight
 # from the port, a session given the fast corner's cells, and parasitics that

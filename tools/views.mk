@@ -35,7 +35,7 @@ VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(call VIEW_SPEF,$(corner)))
 VIEW_LIBERTIES := $(foreach corner,$(VIEW_CORNERS),$(call VIEW_LIBERTY,$(corner)))
 VIEW_MODE_CORNERS := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
 VIEW_SDCS := $(foreach name,$(VIEW_MODE_CORNERS),$(call VIEW_SDC,$(name)))
-VIEW_SCRIPTS := flow/common.tcl flow/settings.tcl
+VIEW_SCRIPTS := flow/common.tcl flow/settings.tcl $(GRADE_SETTINGS)
 MODEL_SDC_DIR := $(VIEW_WORK)/model_sdc
 VIEW_LIB_DIR := $(VIEW_WORK)/libs
 view_libs = $(patsubst $(LAYOUT_LIB_DIR)/%,$(VIEW_LIB_DIR)/%,$(call corner_libs,$(VT) $(REPAIR_VT),$(1)))
@@ -115,10 +115,10 @@ views-spef-compare: $(VIEW_SPEFS) scripts/spef_compare.py
 # TIMING MODELS
 # The models and the flat timing they are compared with read the functional
 # constraints without set_driving_cell.
-$(MODEL_SDC_DIR)/func.sdc $(MODEL_SDC_DIR)/common.sdc &: constraints/func.sdc constraints/common.sdc
+$(MODEL_SDC_DIR)/func.sdc $(MODEL_SDC_DIR)/common.sdc &: $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/common.sdc
 	@mkdir -p $(MODEL_SDC_DIR)
 	for file in func common; do \
-	  grep -v -E '^\s*set_driving_cell\b' constraints/$$file.sdc > $(MODEL_SDC_DIR)/$$file.sdc; \
+	  grep -v -E '^\s*set_driving_cell\b' $(CONSTRAINTS)/$$file.sdc > $(MODEL_SDC_DIR)/$$file.sdc; \
 	done
 	@if grep -n set_driving_cell $(MODEL_SDC_DIR)/func.sdc $(MODEL_SDC_DIR)/common.sdc; then \
 	  echo "a set_driving_cell line is left in the model constraints"; exit 1; fi
@@ -169,10 +169,10 @@ $(VIEWS)/arcs.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/arcs_flat_$(cor
 # and its corner's SPEF in a session of its own, which must give the same
 # slacks, and these must be sign-off's.
 define view_mode
-$(call VIEW_SDC,$(1)_$(2)) $(VIEW_WORK)/sdc_$(1)_$(2)_source.txt &: constraints/$(1).sdc constraints/common.sdc \
+$(call VIEW_SDC,$(1)_$(2)) $(VIEW_WORK)/sdc_$(1)_$(2)_source.txt &: $(CONSTRAINTS)/$(1).sdc $(CONSTRAINTS)/common.sdc \
   $(call VIEW_SPEF,$(2)) flow/views_sdc.tcl $(VIEW_SCRIPTS) $(call view_lib_copies,$(2))
 	VIEW_CORNER=$(2) VIEW_LIBS="$(call view_libs,$(2))" VIEW_SPEF=$(call VIEW_SPEF,$(2)) \
-	  VIEW_SDC_SOURCE=constraints/$(1).sdc VIEW_SDC_OUTPUT=$(call VIEW_SDC,$(1)_$(2)) \
+	  VIEW_SDC_SOURCE=$(CONSTRAINTS)/$(1).sdc VIEW_SDC_OUTPUT=$(call VIEW_SDC,$(1)_$(2)) \
 	  VIEW_SLACKS=$(VIEW_WORK)/sdc_$(1)_$(2)_source.txt \
 	  $(VIEW_RUN) $(OPENROAD) -no_splash -threads $(VIEW_THREADS) -exit flow/views_sdc.tcl > $(VIEW_WORK)/sdc_$(1)_$(2).log 2>&1 \
 	  || { tail -20 $(VIEW_WORK)/sdc_$(1)_$(2).log; rm -f $(call VIEW_SDC,$(1)_$(2)); exit 1; }
