@@ -16,12 +16,20 @@ ifeq ($(GRADE),)
 BUILD := build
 CONSTRAINTS := constraints
 CONFIGURATION := $(DESIGN)
+LIMITS_FILE := signoff/$(DESIGN).limits.toml
+BENCH_CHECKS := lock,design,bench,mutants,coverage
 GRADE_SETTINGS :=
+GRADE_INPUTS :=
 else ifeq ($(GRADE),1g2)
 BUILD := build/$(GRADE)
 CONSTRAINTS := constraints/$(GRADE)
 CONFIGURATION := $(DESIGN)_$(GRADE)
+LIMITS_FILE := signoff/$(DESIGN)_$(GRADE).limits.toml
+# The grade's RTL is release 1.2's, whose mutants and coverage the 1.0 GHz
+# grade's runs judge, so its bench runs alone, at the grade's clock.
+BENCH_CHECKS := lock,design,bench
 GRADE_SETTINGS := flow/grade_$(GRADE).tcl
+GRADE_INPUTS := $(GRADE_SETTINGS) flow/grade_$(GRADE)_pins.tcl
 GRADE_PERIOD_NS := 0.833
 else
 $(error GRADE is empty for the 1.0 GHz grade or 1g2 for the 1.2 GHz grade, not $(GRADE))
@@ -127,9 +135,9 @@ define checksums
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-FLOOR_SCRIPTS := flow/common.tcl flow/settings.tcl $(GRADE_SETTINGS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+FLOOR_SCRIPTS := flow/common.tcl flow/settings.tcl $(GRADE_INPUTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/pdn.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := flow/common.tcl flow/settings.tcl $(GRADE_SETTINGS) flow/place.tcl flow/pins.tcl flow/scan_chains.tcl \
+PLACE_SCRIPTS := flow/common.tcl flow/settings.tcl $(GRADE_INPUTS) flow/place.tcl flow/pins.tcl flow/scan_chains.tcl \
   flow/scan_stitch.tcl flow/report.tcl
 
 $(BUILD)/synth/inputs.sha256: $(GRADE_SOURCE_FILE) FORCE
@@ -141,11 +149,11 @@ $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(DESIGN).v FORCE
 $(BUILD)/place/inputs.sha256: $(BUILD)/floorplan/$(DESIGN).odb FORCE
 	$(call checksums,THREADS=$(THREADS),$< $(SDC_FILES) $(PLACE_SCRIPTS))
 
-CTS_SCRIPTS := flow/common.tcl flow/settings.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/cts.tcl flow/scan_chains.tcl flow/scan_restitch.tcl \
+CTS_SCRIPTS := flow/common.tcl flow/settings.tcl $(GRADE_INPUTS) flow/corners.tcl flow/cts.tcl flow/scan_chains.tcl flow/scan_restitch.tcl \
   flow/corner_report.tcl flow/clock_report.tcl
-ROUTE_SCRIPTS := flow/common.tcl flow/settings.tcl $(GRADE_SETTINGS) flow/corners.tcl flow/route.tcl flow/corner_report.tcl \
+ROUTE_SCRIPTS := flow/common.tcl flow/settings.tcl $(GRADE_INPUTS) flow/corners.tcl flow/route.tcl flow/corner_report.tcl \
   flow/clock_report.tcl
-FINAL_SCRIPTS := flow/common.tcl flow/settings.tcl $(GRADE_SETTINGS) flow/final.tcl flow/gds_merge.py
+FINAL_SCRIPTS := flow/common.tcl flow/settings.tcl $(GRADE_INPUTS) flow/final.tcl flow/gds_merge.py
 
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(DESIGN).odb $(LAYOUT_LIB_COPIES) FORCE
 	$(call checksums,THREADS=$(THREADS),$< $(SDC_FILES) $(CTS_SCRIPTS) $(LAYOUT_LIB_COPIES))
@@ -219,13 +227,15 @@ early: $(BUILD)/place/$(DESIGN).odb
 	signoff run signoff/$(CONFIGURATION).toml --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/early
 
 bench: $(GRADE_SOURCE_FILE)
-	signoff run signoff/$(CONFIGURATION).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
+	signoff run signoff/$(CONFIGURATION).toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
 
-# The base and the ECO layout are judged side by side, each by its own
-# configuration and with three jobs, since one whole run needs about 30 GB at
-# this size with five. The project's own checks of each routed layout and its
-# hand-off views follow, and every one runs even after a failure. SIGNOFF_FLAGS
-# takes --release or --record.
+# The two layouts handed to the chip, release 1.2's ECO layout at 1.0 GHz and
+# the 1.2 GHz grade, are judged side by side, each by its own configuration
+# and with three jobs, since one whole run needs about 30 GB at this size with
+# five. The project's own checks of each routed layout and its hand-off views
+# follow, and every one runs even after a failure. SIGNOFF_FLAGS takes
+# --release or --record. Release 1.1's base layout, which is now the ECO's start
+# and not a hand-off, has a target of its own (signoff-base).
 SIGNOFF_JOBS ?= 3
 SIGNOFF_FLAGS ?=
 # The constraint views take twelve single-threaded timer sessions of about a
@@ -233,35 +243,97 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_VIEW_JOBS ?= 6
 ROUTED_CHECKS := bound-checks equiv-route scan-shift test-scan-shift reset-state test-reset-state figures test-figures \
   power-groups views views-spef-compare
+GRADES := 1g2
 
-signoff: final eco
+.PHONY: signoff signoff-base grades grade-checks
+
+grades:
+	@for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade final || exit 1; done
+
+signoff: final eco grades
+	@mkdir -p $(BUILD)/signoff
+	@status=0; start=$$(date +%s); \
+	signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco1 \
+	  > $(BUILD)/signoff/eco1.log 2>&1 & eco=$$!; \
+	pids=""; \
+	for grade in $(GRADES); do \
+	  mkdir -p $(BUILD)/$$grade/signoff; \
+	  signoff run signoff/$(DESIGN)_$$grade.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/$$grade/signoff/full \
+	    > $(BUILD)/$$grade/signoff/full.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	wait $$eco || status=1; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(BUILD)/signoff/eco1.log; \
+	for grade in $(GRADES); do cat $(BUILD)/$$grade/signoff/full.log; done; \
+	echo "=== sign-off runs ended in $$(($$(date +%s) - start)) s"; \
+	$(MAKE) --no-print-directory eco-checks || { echo "eco-checks FAILED"; status=1; }; \
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory GRADE=$$grade grade-checks || { echo "grade $$grade checks FAILED"; status=1; }; \
+	done; \
+	echo "=== make signoff ended in $$(($$(date +%s) - start)) s"; \
+	exit $$status
+
+signoff-base: final
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full \
-	  > $(BUILD)/signoff/full.log 2>&1 & base=$$!; \
-	signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco1 \
-	  > $(BUILD)/signoff/eco1.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
-	cat $(BUILD)/signoff/full.log $(BUILD)/signoff/eco1.log; \
+	  > $(BUILD)/signoff/full.log 2>&1 || status=1; \
+	cat $(BUILD)/signoff/full.log; \
 	for check in $(ROUTED_CHECKS); do \
 	  case $$check in views) jobs="-j $(SIGNOFF_VIEW_JOBS) VIEW_THREADS=1" ;; *) jobs="" ;; esac; \
 	  $(MAKE) --no-print-directory $$jobs $$check || { echo "$$check FAILED"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory eco-checks || { echo "eco-checks FAILED"; status=1; }; \
+	exit $$status
+
+# CHECKS OF A SPEED GRADE
+# A grade is built from scratch, so the base's routed-layout checks serve it,
+# with the equivalence of its placed netlist to the patched RTL in front. The
+# merge bound checks are left to the 1.0 GHz grade, whose merge RTL the grade
+# shares. The longest-chirp probe and the abstract's pins are the ECO's checks,
+# pointed at the grade's sources and at the 1.0 GHz grade's abstract.
+GRADE_CHECKS := equiv $(filter-out bound-checks,$(ROUTED_CHECKS))
+GRADE_PROBE_SETTINGS := ECO_LAYOUT=$(BUILD) ECO_PATCHED=$(GRADE_SOURCE)
+GRADE_PINS_SETTINGS := ECO_LAYOUT=$(BUILD) ABSTRACT_PINS_BASE=build/eco/final/$(DESIGN).lef
+
+grade-checks: $(GRADE_SOURCE_FILE)
+	@test -n "$(GRADE)" || { echo "grade-checks needs GRADE"; exit 1; }
+	@status=0; \
+	for check in $(GRADE_CHECKS) probe pins; do \
+	  case $$check in \
+	    views) args="-j $(SIGNOFF_VIEW_JOBS) VIEW_THREADS=1 views" ;; \
+	    probe) args="$(GRADE_PROBE_SETTINGS) eco-probe test-eco-probe" ;; \
+	    pins) args="$(GRADE_PINS_SETTINGS) eco-abstract-pins test-eco-abstract-pins" ;; \
+	    *) args=$$check ;; \
+	  esac; \
+	  echo "=== $(GRADE) $$check"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory GRADE=$(GRADE) $$args; then result=passed; else result=FAILED; status=1; fi; \
+	  echo "=== $(GRADE) $$check $$result in $$(($$(date +%s) - start)) s"; \
+	done; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after one has failed, so that a run shows every fault.
-# The steps after place need its layout, and fail without running if it failed.
-CI_STEPS := bench bound-checks eco-bench place equiv early check
+# The steps after a placement need its layout, and fail without running if it
+# failed. The grade-* steps run the step of that name on the 1.2 GHz grade.
+CI_STEPS := bench bound-checks eco-bench place equiv early check \
+  grade-bench grade-place grade-equiv grade-early grade-check
+
+.PHONY: $(filter grade-%,$(CI_STEPS))
+$(filter grade-%,$(CI_STEPS)):
+	@$(MAKE) --no-print-directory GRADE=1g2 $(patsubst grade-%,%,$@)
 
 ci: tools-present
-	@passed=0; failed=0; placed=yes; \
+	@passed=0; failed=0; placed=yes; grade_placed=yes; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
 	  start=$$(date +%s); \
-	  if [ $$placed = no ]; then \
+	  case $$step in \
+	    equiv|early|check) needed=$$placed ;; \
+	    grade-equiv|grade-early|grade-check) needed=$$grade_placed ;; \
+	    *) needed=yes ;; \
+	  esac; \
+	  if [ $$needed = no ]; then \
 	    result="FAILED, no placed layout"; \
 	  elif $(MAKE) --no-print-directory $$step; then \
 	    result=passed; \
@@ -270,6 +342,7 @@ ci: tools-present
 	  fi; \
 	  if [ "$$result" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	  if [ $$step = place ] && [ "$$result" != passed ]; then placed=no; fi; \
+	  if [ $$step = grade-place ] && [ "$$result" != passed ]; then grade_placed=no; fi; \
 	  echo "=== $$step $$result in $$(($$(date +%s) - start)) s"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -361,7 +434,7 @@ include tools/eco.mk
 # names the copies and gives the grade's core clock.
 ifneq ($(GRADE),)
 $(GRADE_SOURCE)/inputs.sha256: FORCE
-	$(call checksums,GRADE=$(GRADE) PERIOD=$(GRADE_PERIOD_NS),$(sort $(wildcard eco/*.patch)) $(BASE_DESIGN_JSON) \
+	$(call checksums,GRADE=$(GRADE) PERIOD=$(GRADE_PERIOD_NS) SDC=$(SDC_FUNC),$(sort $(wildcard eco/*.patch)) $(BASE_DESIGN_JSON) \
 	  $(BASE_RTL_FILES) $(wildcard tb/*.sv tb/*.svh tb/models/*.sv) scripts/eco_design.py scripts/grade_design.py)
 
 $(GRADE_SOURCE)/design.json: $(GRADE_SOURCE)/inputs.sha256
@@ -372,7 +445,7 @@ $(GRADE_SOURCE)/design.json: $(GRADE_SOURCE)/inputs.sha256
 	    || { echo "$$patch does not apply"; rm -f $@; exit 1; }; \
 	done
 	python3 -B scripts/eco_design.py $(GRADE_SOURCE)/design.json $(GRADE_SOURCE)
-	python3 -B scripts/grade_design.py $(GRADE_SOURCE)/design.json clk $(GRADE_PERIOD_NS)
+	python3 -B scripts/grade_design.py $(GRADE_SOURCE)/design.json clk $(GRADE_PERIOD_NS) $(SDC_FUNC)
 
 .PHONY: grade-source
 grade-source: $(GRADE_SOURCE)/design.json

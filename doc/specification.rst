@@ -619,8 +619,9 @@ they read in the previous cycle, and in the next cycle the roles swap. Beat *j* 
 plus the bank number. A pair writes zero to its word in the cycle after the read, whatever the other pair
 does.
 
-``map_tx`` holds a FIFO of four beats, an output register and a skid register. ``map_tready`` selects the
-skid register and pops the FIFO. A read is issued only when these can hold the beats already stored, the
+``map_tx`` holds a FIFO of four beats, an output register and a skid register. The FIFO's head moves into
+the output register when that is free or taken, and otherwise into the empty skid register, so
+``map_tready`` reaches only the output register's load select and the valid flags. A read is issued only when these can hold the beats already stored, the
 beats of the reads still in the two-cycle read latency and the new one, so a low ``map_tready`` loses no
 beat. ``map_tvalid`` is the output register's valid ANDed with the inverse of ``core_reset``, so it is low
 while the core is in reset.
@@ -1043,7 +1044,7 @@ Timing budgets
   50 ps before the edge. The 50 ps hold on the SRAM inputs needs hold buffers at FF.
 * Ports. Port registers must lie within the port skew limit of the mean clock arrival (5% of the period
   or 30 ps), so they sit at the same gate depth as the bulk of the flops. ``map_tready`` arrives 400 ps
-  after the edge and has 600 ps less setup to reach the skid select and the FIFO pop. ``ego_tready`` and
+  after the edge and has 600 ps less setup to reach the output register's load select. ``ego_tready`` and
   ``map_tvalid`` include one AND gate with ``core_reset`` after their port registers.
 
 The routed setup, hold and port-register figures of the present floorplan are in the run record Facing
@@ -1234,7 +1235,7 @@ Budget
 The budget comes from the routed layout of release 1.2 (the ECO layout) with its own extraction, timed with
 the grade's constraints at SS for setup and at FF for hold (``scripts/grade_budget.tcl``, which groups
 every endpoint's worst path by its start and end). The 1.0 GHz column is the same layout with the 1.0 GHz
-constraints. Every class inside ``clk`` loses 166.7 ps. Ports lose the same, since their external delays
+constraints. Every class inside ``clk`` loses 167 ps. Ports lose the same, since their external delays
 stay in ns, and the core scan ports 100 ps.
 
 ===================================================  ============  ============  =========
@@ -1248,7 +1249,7 @@ register unit read data (the ECO's cones)            +110.8        -56.2        
 merge buffer to merge buffer                         +112.1        -54.9         15,698
 lane stage 2 to stage 3                              +127.3        -39.7         79
 stall into merge-entry gate enables                  +128.5        -38.5         276
-``map_tready`` into the skid select and FIFO         +129.1        -37.9         260
+``map_tready`` into the output register              +129.1        -37.9         260
 lane stage 4 to the request register                 +132.5        -34.5         561
 merge buffer to the fetch's table address            +136.0        -31.0         25
 stall into lane gate enables                         +139.7        -27.3         42
@@ -1262,9 +1263,12 @@ SRAM read data into the bank and fetch registers     +429 or more  +262 or more 
 crossings (bounded to one core period)               +639.2        +472.2        87
 ===================================================  ============  ============  =========
 
-The stall's decision reaches three classes of gate enables, and the worst, the merge entries at -38.5 ps,
-sets its shortfall. Hold at FF is +11.1 ps at worst on this layout at either period, since hold does not
-depend on the period.
+The stall's decision reaches the lane, slot and merge-entry gate enables, and also, as a select, the
+fetch's table address and read word (-31.0 ps) and the merge buffers' own valid bits, free counts and
+open bits, whose paths lie in the merge-to-merge class (-54.9 ps) beside the entry adds. The table does
+not split that class by the stall, so the stall's shortfall is taken as -54.9 ps. Hold at FF is +11.1 ps at
+worst on this layout at either period. Hold does not depend on the period, but its repair does cost
+setup: the bank write data carries the hold buffers of the SRAM's 50 ps input hold (see Levers).
 
 Per SRAM, the clock lever's room is the read-data slack and the input hold:
 
@@ -1321,12 +1325,20 @@ must pass the locked testbench unchanged. The candidate for each short class is:
   only the adds.
 * Merge buffer to merge buffer. Split each entry's bin add at the carry select that the high part already
   uses, with the carry of the low half registered with the match.
-* Stall into gate enables. Duplicate the four banks' full terms for each group of gates, so each OR sits
-  next to its enables. The fallback rule (stall while any bank has fewer than ``LANES`` free entries)
-  changes the cycle counts and is not a candidate for this grade.
-* ``map_tready``. Its budget is fixed by the port delay in ns. Its fan-out to the 256 skid selects is
-  buffered as a tree, and as the last resort the skid select is registered, which keeps the AXI4-Stream
-  behaviour because the skid register already holds one beat.
+* Stall. Duplicate the four banks' full terms for each group of gates and for the merge buffers' own
+  state, so each OR sits next to its loads, and form the fetch's next table address and read word for
+  both outcomes of the stall, which then only selects, as the free counts already are. The fallback rule
+  (stall while any bank has fewer than ``LANES`` free entries) changes the cycle counts and is not a
+  candidate for this grade.
+* Lane stages 2 to 3, 3 to 4 and 4 to the request register. Move the boundary between the stages by a
+  few gates where the next stage has room (stage 3 to 4 has 12 ps more than 2 to 3 on this layout), which
+  keeps the stage count.
+* Lane request to the merge match. Register each slot's word match one stage earlier from the stage-4
+  word address, as is done for the combine.
+* ``map_tready``. Its budget is fixed by the port delay in ns, and it must act on the output register in
+  the cycle of the transfer, or a beat is sent twice or lost. No RTL change is therefore a candidate. The
+  lever is a balanced buffer tree from the port to the 257 output-register selects, with the output
+  register kept beside the east pins.
 * Register unit read data. These are the ECO's cones, placed beside a frozen layout. A fresh build places
   them with the rest of the register unit, so no RTL change is foreseen.
 

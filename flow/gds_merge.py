@@ -58,5 +58,10 @@ others = [cell.name for cell in layout.top_cells() if cell.name != top]
 if others:
     raise RuntimeError(f"top cells besides {top}: {' '.join(others)}")
 
-layout.write(output)
+# WRITER
+# No time stamps, so that the same database always streams to the same bytes.
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(output, save_options)
 print(f"wrote {output} from {def_file}: {top_cell.child_instances()} instances")

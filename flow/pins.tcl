@@ -1,3 +1,11 @@
+# FIXED PINS
+# A speed grade takes every pin of the 1.0 GHz grade's abstract as it stands,
+# so that either grade fits the same place on the chip.
+if {[info exists pin_file]} {
+  source $pin_file
+  return
+}
+
 # PIN REGIONS
 # The interfaces keep the edges that the chip's floorplan expects: AHB-Lite,
 # clocks and resets north, the ego-motion stream and strobe west towards the

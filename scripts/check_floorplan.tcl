@@ -1,4 +1,7 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
 set top $::env(DESIGN_TOP)
 set build $::env(BUILD_DIR)
 set layout [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build/place/$top.def"}]

@@ -3,7 +3,9 @@
 # release 1.1's base (synthesized netlist, routed DEF and netlist, scan chains,
 # LEF, GDS) and release 1.2's ECO layout (the same, from the ECO's folder).
 # Prints a SHA-256 line for each file and fails on a missing file or a
-# difference.
+# difference. The GDS writer stamps the library and each structure with the
+# time of the run, so a GDS is compared record by record with those dates set
+# aside (scripts/gds_compare.py).
 # Usage: compare_builds.sh REFERENCE_BUILD NEW_BUILD
 set -u
 if [ $# -ne 2 ]; then
@@ -27,6 +29,9 @@ for file in $files; do
   sum=$(sha256sum < "$new/$file" | cut -c1-16)
   if cmp -s "$reference/$file" "$new/$file"; then
     echo "same     $sum  $file"
+    same=$((same + 1))
+  elif [ "${file##*.}" = gds ] && result=$(python3 "$(dirname "$0")/gds_compare.py" "$reference/$file" "$new/$file"); then
+    echo "same     $sum  $file ($result)"
     same=$((same + 1))
   else
     echo "differs  $sum  $file"

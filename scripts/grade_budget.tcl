@@ -1,7 +1,8 @@
 # Path classes of a routed layout at a given set of constraints: the worst
 # setup slack at the slow corner and the worst hold slack at the fast corner of
 # every class, and per SRAM the setup slack of its write data, its address and
-# controls and its read data, and its input hold. The speed grade's budget reads
+# controls and its read data, its input hold, and the count and delay at SS of
+# the hold buffers on its worst write-data path. The speed grade's budget reads
 # the 1.0 GHz layout with the grade's constraints through it.
 #
 # Inputs (environment): BUDGET_DEF (routed DEF), LEF_FILES, BUDGET_SPEF, BUDGET_SDC,
@@ -141,11 +142,30 @@ foreach {delay scene label} {max slow setup min fast hold} {
 # PER SRAM
 puts $report ""
 puts $report "## per SRAM: setup at slow, hold at fast (ps)"
-puts $report [format "%-44s %9s %9s %9s %9s %9s" sram write_data addr_ctrl read_data hold_in hold_wdata]
+puts $report [format "%-44s %9s %9s %9s %9s %9s %9s" sram write_data addr_ctrl read_data hold_in hold_wdata \
+  hold_bufs]
 set rams [get_cells -hierarchical *u_ram]
 if {[llength $rams] != 8} {
   error "expected 8 SRAMs, found [llength $rams]"
 }
+# Hold buffers of the repair are named hold<n>; the delay of those on a path is
+# the setup that the SRAM's input hold takes from it.
+proc hold_buffers_on {path_end} {
+  set count 0
+  set delay 0.0
+  set previous ""
+  foreach point [get_property $path_end points] {
+    set name [get_full_name [get_property $point pin]]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [regexp {^hold[0-9]+/Y$} $name]} {
+      incr count
+      set delay [expr {$delay + $arrival - $previous}]
+    }
+    set previous $arrival
+  }
+  return [list $count $delay]
+}
+
 proc slack_of {args} {
   set paths [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
   if {[llength $paths] == 0} {
@@ -156,11 +176,14 @@ proc slack_of {args} {
 foreach ram $rams {
   set name [get_full_name $ram]
   set write [slack_of -path_delay max -scenes slow -to [get_pins $name/wd_in*]]
+  lassign [hold_buffers_on [lindex [find_timing_paths -path_delay max -scenes slow -to [get_pins $name/wd_in*] \
+    -group_path_count 1 -endpoint_path_count 1] 0]] buffers buffer_delay
   set control [slack_of -path_delay max -scenes slow -to [get_pins [list $name/addr_in* $name/we_in $name/ce_in]]]
   set read [slack_of -path_delay max -scenes slow -through [get_pins $name/rd_out*]]
   set hold [slack_of -path_delay min -scenes fast -to [get_pins [list $name/wd_in* $name/addr_in* $name/we_in $name/ce_in]]]
   set hold_write [slack_of -path_delay min -scenes fast -to [get_pins $name/wd_in*]]
-  puts $report [format "%-44s %9.1f %9.1f %9.1f %9.1f %9.1f" [string map {\\ {}} $name] $write $control $read $hold $hold_write]
+  puts $report [format "%-44s %9.1f %9.1f %9.1f %9.1f %9.1f %3d %5.1f" [string map {\\ {}} $name] $write $control \
+    $read $hold $hold_write $buffers $buffer_delay]
 }
 
 # CLOCK ARRIVAL AT THE SRAMS AGAINST THE REGISTERS' MEAN

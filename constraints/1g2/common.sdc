@@ -1,5 +1,7 @@
 # Constraints shared by the modes of the 1.2 GHz speed grade. They equal the 1.0 GHz
-# grade's but for the bounds that are one core clock period.
+# grade's but for the bounds of the crossings and the core reset, which each mode sets in
+# crossing_bound before it sources this file: one functional core period of the grade
+# (833 ps) in func, and the 1.0 GHz grade's 1,000 ps in shift.
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95
@@ -18,41 +20,40 @@ set_load 5 [all_outputs]
 
 # CORE RESET
 # rst_n is asserted at any time and only its release is synchronized, so its paths are
-# bounded to one core clock period of this grade (833 ps) from the pin, and removal is not
-# checked.
-set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
+# bounded from the pin, and removal is not checked.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # BRIDGE HANDSHAKE
 # The request and link_clear levels from the hclk side are each sampled by a two-flop
-# synchronizer. Their paths are bounded to one core clock period of this grade (833 ps), so
-# the synchronizer's first stage sees a settled level no later than the second core edge
-# after the change, and hold is not checked between the clocks.
+# synchronizer. Their paths are bounded to no more than one core clock period, so the
+# synchronizer's first stage sees a settled level no later than the second core edge after
+# the change, and hold is not checked between the clocks.
 set core_synchronizers [get_cells {*bridge.u_request_sync.meta* *bridge.u_link_clear_sync.meta*}]
-set_max_delay 833 -ignore_clock_latency -from [get_clocks hclk] -to $core_synchronizers
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to $core_synchronizers
 set_false_path -hold -from [get_clocks hclk] -to $core_synchronizers
 
-# The ack and link_down levels from the clk side are bounded in the same way, to 833 ps,
-# which is shorter than the hclk period as well.
+# The ack and link_down levels from the clk side are bounded in the same way. Either bound
+# is shorter than the hclk period as well.
 set fabric_synchronizers [get_cells {*bridge.u_ack_sync.meta* *bridge.u_link_down_sync.meta*}]
-set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to $fabric_synchronizers
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $fabric_synchronizers
 set_false_path -hold -from [get_clocks clk] -to $fabric_synchronizers
 
 # HELD COMMAND AND RESPONSE
 # The command words change only on the edge that raises request, and the core captures
 # them two or more core edges after its synchronizer has seen request high. The request
 # reaches the synchronizer no earlier than the words start to change, so bounding the words
-# to one core period of this grade (833 ps) keeps every bit settled at least one core period
-# before that capture, and hold is not checked.
+# to no more than one core period keeps every bit settled at least one core period before
+# that capture, and hold is not checked.
 set command_words [get_cells *bridge.command_*]
-set_max_delay 833 -ignore_clock_latency -from $command_words -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from $command_words -to [get_clocks clk]
 set_false_path -hold -from $command_words -to [get_clocks clk]
 
 # The response words change only on the edge that raises ack, and the hclk side reads
 # them once its synchronized ack is high, two or more hclk edges after its first stage saw
-# ack, so the same 833 ps bound keeps them settled well before that read.
+# ack, so the same bound keeps them settled well before that read.
 set response_words [get_cells *bridge.response_*]
-set_max_delay 833 -ignore_clock_latency -from $response_words -to [get_clocks hclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from $response_words -to [get_clocks hclk]
 set_false_path -hold -from $response_words -to [get_clocks hclk]
 
 # PORT BUDGETS

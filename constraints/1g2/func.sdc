@@ -19,6 +19,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
+# CROSSING AND RESET BOUNDS
+# One core clock period of this grade.
+set crossing_bound 833
+
 source [file join [file dirname [info script]] common.sdc]
 
 # EGO MOTION STREAM

@@ -24,6 +24,12 @@ set_case_analysis 1 [get_ports scan_mode]
 # against the shift-mode output budget as if the reset moved during a shift.
 set_case_analysis 1 [get_ports rst_n]
 
+# CROSSING AND RESET BOUNDS
+# The 1.0 GHz grade's 1,000 ps, so that the two grades' shift constraints are the same.
+# Both clocks run at 5,000 ps while shifting, so the bounds stay well inside one period of
+# either clock and the synchronizer's reasoning holds.
+set crossing_bound 1000
+
 source [file join [file dirname [info script]] common.sdc]
 
 # CORE CLOCK PORTS
