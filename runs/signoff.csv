@@ -20,6 +20,27 @@ clutter_engine,setup_slack_ns,0.096677
 clutter_engine,synth_cells,87630
 clutter_engine,timed_endpoints,61247
 clutter_engine,wire_length_um,1.02908e+06
+clutter_engine_1g2,bench_chirp_cycles,2587
+clutter_engine_1g2,bench_full_end_ns,110541
+clutter_engine_1g2,bench_full_start_ns,107207
+clutter_engine_1g2,bench_idle_end_ns,117461
+clutter_engine_1g2,bench_idle_start_ns,114125
+clutter_engine_1g2,bench_r10_chirp_cycles,2582
+clutter_engine_1g2,bench_road_chirp_cycles,2582
+clutter_engine_1g2,bench_s2_chirp_cycles,2587
+clutter_engine_1g2,cell_area_um2,15643.6
+clutter_engine_1g2,core_area_um2,47309.4
+clutter_engine_1g2,die_area_um2,49261.4
+clutter_engine_1g2,excepted_endpoints,354
+clutter_engine_1g2,exceptions,15
+clutter_engine_1g2,hold_slack_ns,0.010749
+clutter_engine_1g2,max_delays_ns,1.833
+clutter_engine_1g2,period_ns,0.833
+clutter_engine_1g2,power_mw,56.5779
+clutter_engine_1g2,setup_slack_ns,0.05322
+clutter_engine_1g2,synth_cells,86658
+clutter_engine_1g2,timed_endpoints,61313
+clutter_engine_1g2,wire_length_um,1.01633e+06
 clutter_engine_eco1,bench_chirp_cycles,2587
 clutter_engine_eco1,bench_full_end_ns,130533
 clutter_engine_eco1,bench_full_start_ns,126536
