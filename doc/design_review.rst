@@ -10,7 +10,10 @@ derivation of the merge sum width and the planned RTL change were reviewed befor
 reviewer who had only the requirements, the specification and the plan, and who tried to break the span
 bound with cycle-by-cycle cases (B1 to B7). For release 1.2 the longest-chirp register and its ECO plan
 were reviewed in the same way before the ECO was run, from the requirements, the specification, the
-interface and the RTL patch (E1 to E9). Each row gives the failing case, its severity, the fix and
+interface and the RTL patch (E1 to E9). For release 1.3 the plan of the 1.2 GHz speed grade was reviewed
+before the grade's work began (V1 to V7), and the grade's specification section, constraints, settings and
+build were reviewed after its first trial layout by a reviewer who had the requirements, the
+specification, the plan and the repository, and who made no run of the tools (G1 to G10). Each row gives the failing case, its severity, the fix and
 what covers it. A test
 is named once it exists, and until then the last column says what is planned. The bench runs are those
 of *Road-clutter engine specification*, section Verification, and all seven pass in the sign-off bench run
@@ -332,3 +335,137 @@ on the RTL of commit ``0d1aa9b``. The Murphi runs are those of *Models*, section
      - The testbench patch adds ``test=length_max``, which expects ERROR at 0x802C, and moves
        ``test=bus``'s unmapped register address from 0x8028 to 0x803C.
      - Bench runs ``test=length_max`` and ``test=bus``. Indices 12 to 14 are not accessed.
+   * - V1
+     - The bench strobes every 4,000 cycles, 3.33 us at 1.2 GHz, while the rig's chirp is 4 us, 4,800
+       cycles. With release 1.2's figures the idle ratio is 10.1% over the rig's chirp and 8.6% over the
+       bench's, and the design file gave ``clk`` at 1.0 ns to the bench, gate simulation, power and IR runs.
+     - serious
+     - The grade's design file gives ``clk`` at 0.833 ns, and the project's figures run the workload at the
+       design file's period. The idle ratio is judged at both spacings.
+     - ``make GRADE=1g2 figures`` (``idle_power_ratio`` and ``idle_power_ratio_rig``) and its planted fault
+       in ``test-figures`` (``power_rig_chirp``); sign-off power and IR checks of the grade.
+   * - V2
+     - At 1.2 GHz an engine draws about 40 mW against 33.5 mW, so the chip grid's estimate rises from 1.3% to
+       2.7% to about 1.6% to 3.2%, and the 3% sum could be passed while the block's 0.36% passes its 1%.
+     - serious
+     - The specification derives the split again (block 0.6%, chip grid 2.4%, with the landing rule), the
+       grade's configuration holds ``ir_drop_pct`` to 0.6% as a goal, and the integration notes give the
+       grade's current per rail.
+     - Sign-off IR check and goal of the grade; specification, section Speed grade at 1.2 GHz, Power and IR
+       drop.
+   * - V3
+     - A locked pending row ``*`` let the released configurations list open items, so a bench failure of a
+       1.0 GHz configuration could leave CI green.
+     - serious
+     - The locked row is ``clutter_engine_1g2:*``. The project's pending list holds no row of the 1.0 GHz
+       configurations.
+     - Sign-off lock check of every configuration. Tried in a scratch clone of ``11dddfc``: a
+       ``clutter_engine:bench`` row fails the lock ("1 pending rows are not on the locked list"), and a
+       ``clutter_engine_1g2:bench`` row passes it.
+   * - V4
+     - Bank 3's write data goes to -71 ps at 0.833 ns. Delaying a bank SRAM's clock takes the delay from its
+       input hold at FF, whose repair buffers sit on the same pins, and regions lost 76 ps on release 1.1.
+     - serious
+     - The specification gives, per SRAM, the write-data, address and read-data setup slack and the input
+       hold from the 1.0 GHz layout, uses the clock lever only within the hold's room (about 10 ps), drops
+       regions, and names an RTL candidate for each short class.
+     - ``scripts/grade_budget.tcl`` on release 1.2's layout and on each trial of the grade (run record
+       Speed grade at 1.2 GHz); the grade's sign-off slack.
+   * - V5
+     - The Makefile hashes every constraint file and the shared settings into the 1.0 GHz stages, and the
+       crossing bounds' reason ("one core clock period", 1,000 ps) is false at 0.833 ns.
+     - serious
+     - The grade's constraints stand in ``constraints/1g2``, outside the 1.0 GHz hash, with the bounds and
+       their reasons at 833 ps in ``func``. The 1.0 GHz rebuild is judged by its results.
+     - ``scripts/compare_builds.sh`` on the 1.0 GHz rebuild (run record); sign-off exceptions check of the
+       grade.
+   * - V6
+     - The work order kept a missed target open after three attempts, yet asked for the grade's SIGNOFF
+       PASS in the release run.
+     - minor
+     - The 1.0 GHz hand-off must pass. A missed target of the grade leaves it released as not signed off,
+       with its pending rows and best figures in the README.
+     - Release run of release 1.3.
+   * - V7
+     - CI did not read the grade's constraints.
+     - minor
+     - CI runs the grade's bench at its clock, synthesis, placement, equivalence, early sign-off run and
+       floorplan check.
+     - ``make ci`` steps ``grade-bench`` to ``grade-check``.
+   * - G1
+     - The pin placer ran again after global placement, so 371 of the grade's 479 pins lay elsewhere than in
+       the 1.0 GHz abstract (``ahb_haddr[0]`` at x 145.152 um against 148.800 um).
+     - serious
+     - The grade takes every pin of the 1.0 GHz abstract as a fixed pin (``flow/grade_1g2_pins.tcl``,
+       written by ``scripts/pins_from_lef.py``) and runs no pin placer.
+     - ``make GRADE=1g2 grade-checks`` (abstract pins against ``build/eco/final``, 0 differences, and its
+       moved-pin test). The grade's LEF equals the 1.0 GHz LEF byte for byte.
+   * - G2
+     - The figures ran the workload at the bench's default of 1.0 ns, so the full-load window was 3,997 ns
+       against a rig chirp of 4,000 ns and an idle power of 14% passed both ratios. The planted test used
+       1.2 times the window, not the real chirp.
+     - serious
+     - The workload runs at the design file's period. The planted test uses ``RIG_CHIRP_NS``, and expects
+       the rig's ratio to fail where the chirp is a tenth or more longer than the window, and to read the
+       bench's within 0.002 where they are equal.
+     - ``make GRADE=1g2 test-figures`` (window of about 3,330 ns, rig's ratio fails) and ``make
+       test-figures`` on the 1.0 GHz layouts (ratios equal).
+   * - G3
+     - Registering ``map_tready``'s select, named as the last resort for its class, sends a beat twice when
+       ready rises and loses one when it falls, so the locked ``test=backpressure`` run would fail.
+     - serious
+     - The candidate is dropped. ``map_tready`` has no RTL candidate, and its lever is the buffer tree to the
+       257 output-register selects. The specification's description of ``map_tx`` is corrected.
+     - Specification, section Speed grade at 1.2 GHz, Levers; the ``input ports map_*`` class of each
+       trial.
+   * - G4
+     - The views read ``constraints/func.sdc`` by name, ``make signoff`` ran only the 1.0 GHz
+       configurations, the power table took 3.0 mW per SRAM for the grade, CI had no grade step, and the
+       grade's design file named the 1.0 GHz constraints.
+     - serious
+     - The views and figures read the grade's constraints and limits file, ``make signoff`` judges the ECO
+       layout and the grade, CI runs the grade's steps, and the design file names
+       ``constraints/1g2/func.sdc``. Release 1.1's base, no longer a hand-off, keeps ``make signoff-base``.
+     - ``make signoff`` from a clean checkout (release run); the grade's view SDC with ``clk`` at 833 ps.
+   * - G5
+     - The two worst write-data paths of the grade's first layout carry four hold buffers each, worth 107 to
+       117 ps at SS, for the SRAM's 50 ps input hold at FF.
+     - minor
+     - The budget script gives the hold buffers on each bank SRAM's worst write-data path. A candidate that
+       shortens the write cycle must put the hold delay on the short branches ahead of the shared tail.
+     - ``scripts/grade_budget.tcl`` (column ``hold_bufs``) on release 1.2's layout and on the grade's.
+   * - G6
+     - The stall also selects the fetch's table address (-31.0 ps) and the merge buffers' valid bits, free
+       counts and open bits, which lie in the merge-to-merge class (-54.9 ps), and five short classes had no
+       candidate.
+     - minor
+     - The specification counts the stall's shortfall as -54.9 ps and names candidates for the fetch, the
+       merge buffers' own state and the lane stages.
+     - Specification, section Speed grade at 1.2 GHz, Budget and Levers. The budget script does not split
+       the merge class by the stall.
+   * - G7
+     - The grade's shift mode bounded the crossings to 833 ps, against 1,000 ps in the 1.0 GHz grade's, with
+       a reason that holds only in ``func``.
+     - minor
+     - Each mode sets its bound: 833 ps in ``func`` and the 1.0 GHz grade's 1,000 ps in ``shift``, each with
+       its reason.
+     - Sign-off exceptions check of the grade; ``constraints/1g2/shift.sdc``.
+   * - G8
+     - The specification said the integration notes state the landing rule and current per rail, which they
+       did not, and the chip grid's estimate was scaled without its basis.
+     - minor
+     - The integration notes give the grade's power, current per rail and IR split, with the landing rule
+       for both grades and the basis of the estimate.
+     - Integration notes, section Speed grade at 1.2 GHz; the grade's IR goal.
+   * - G9
+     - The GDS writer stamps the time, so no GDS rebuilds byte for byte.
+     - minor
+     - The GDS is written without time stamps from release 1.3 on. Older GDS files are compared record by
+       record with their dates set aside (``scripts/gds_compare.py``).
+     - ``scripts/compare_builds.sh`` (run record); a second build of the same checkout.
+   * - G10
+     - The budget said 166.7 ps where the locked period loses 167 ps, and labelled ``map_tready``'s class
+       as the skid select and the FIFO.
+     - minor
+     - Corrected.
+     - Specification, section Speed grade at 1.2 GHz, Budget.

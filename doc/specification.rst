@@ -1270,21 +1270,27 @@ not split that class by the stall, so the stall's shortfall is taken as -54.9 ps
 worst on this layout at either period. Hold does not depend on the period, but its repair does cost
 setup: the bank write data carries the hold buffers of the SRAM's 50 ps input hold (see Levers).
 
-Per SRAM, the clock lever's room is the read-data slack and the input hold:
+Per SRAM, the clock lever's room is the read-data slack and the input hold. The last column is the delay
+at SS of the hold buffers on the worst write-data path, which the SRAM's 50 ps input hold at FF put
+there:
 
-=========  ===============  ================  ===============  ============
-SRAM       write data (ps)  address and       read data (ps)   input hold
-                            controls (ps)                      at FF (ps)
-=========  ===============  ================  ===============  ============
-bank 0     -66.8            +102.9            +274.7           +24.2
-bank 1     -69.7            +102.9            +309.9           +20.2
-bank 2     -63.7            +68.4             +262.2           +20.4
-bank 3     -70.7            +40.7             +301.4           +20.4
-table 0    +302.5           +451.0            +326.3           +21.3
-table 1    +303.9           +455.7            +335.0           +20.9
-table 2    +311.7           +427.8            +384.0           +15.2
-table 3    +316.5           +438.3            +388.7           +17.8
-=========  ===============  ================  ===============  ============
+=========  ===========  ===========  ===========  ===========  ==================
+SRAM       write data   address and  read data    input hold   hold buffers on
+           (ps)         controls     (ps)         at FF (ps)   the write data
+=========  ===========  ===========  ===========  ===========  ==================
+bank 0     -66.8        +102.9       +274.7       +24.2        2, 58.0 ps
+bank 1     -69.7        +102.9       +309.9       +20.2        4, 106.7 ps
+bank 2     -63.7        +68.4        +262.2       +20.4        3, 89.3 ps
+bank 3     -70.7        +40.7        +301.4       +20.4        4, 120.9 ps
+table 0    +302.5       +451.0       +326.3       +21.3        5, 113.3 ps
+table 1    +303.9       +455.7       +335.0       +20.9        5, 113.3 ps
+table 2    +311.7       +427.8       +384.0       +15.2        5, 113.3 ps
+table 3    +316.5       +438.3       +388.7       +17.8        5, 113.3 ps
+=========  ===========  ===========  ===========  ===========  ==================
+
+Hold repair therefore takes more from the bank write data than any other lever can give back. It put its
+buffers on the shared tail of the write-data cone, next to the pin, where they delay the long bits as
+much as the short ones.
 
 The 1.0 GHz layout was repaired only to a setup margin of 50 ps at placement, so its slack says little
 about what the same RTL can reach when it is synthesized and repaired for 0.833 ns. The table is the
@@ -1310,6 +1316,10 @@ We use the levers in this order, and each one only where the one before leaves a
    has come up, so it is not used. The SRAMs stay where the 1.0 GHz floorplan puts them, because no class
    above runs to or from a macro except the bank write data, whose registers already sit in the channel
    beside their SRAM.
+6. Hold delay off the long bits. The hold buffers on the bank write data cost 58 to 121 ps at SS on the
+   1.0 GHz layout. Repair that is run with the grade's setup target in view, and a candidate that
+   shortens the write cycle, must put that delay on the short branches of the cone, ahead of the
+   shared tail.
 
 An RTL change is the last lever. It needs a report that shows a path the other levers cannot close, must
 keep the function, the four-cycle read-modify-write frame, the cycle counts and the one-cycle stall, and
