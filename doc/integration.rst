@@ -35,6 +35,57 @@ register as a functional ECO). For the chip this changes the following.
 * The sections below give the figures of release 1.1 unless they name release 1.2. Standard-cell power
   at full load is 9.425 mW at TT in release 1.2 against 9.507 mW, with the same idle figure.
 
+Speed grade at 1.2 GHz
+======================
+
+Release 1.3 adds a grade of the engine with ``clk`` at 1.2 GHz (0.833 ns), with the function of release
+1.2 (*Road-clutter engine specification*, section Speed grade at 1.2 GHz). Either grade takes the same
+place on the chip. Figures in this section come from the grade's layout in ``build/1g2``, built from
+commit ``11dddfc`` (run record Speed grade at 1.2 GHz), and "sign-off" marks the sign-off command's run of
+``signoff/clutter_engine_1g2.toml`` on it.
+
+* Outline and pins. The grade's LEF equals the 1.0 GHz grade's byte for byte: the outline, every signal
+  pin's layer and shape, the pin order and the M7 supply pins. The grade's pins are fixed from the 1.0 GHz
+  abstract, and ``make GRADE=1g2 grade-checks`` compares the two abstracts (0 differences).
+* Ports. The external delays stay those of the 1.0 GHz grade in ns, so the chip's budgets in Timing at the
+  ports hold, counted from the grade's own mean arrival. The core scan ports take 40% of the period,
+  333.2 ps, and the path from ``rst_n`` is bounded to 833 ps.
+* Views. ``make GRADE=1g2 views`` writes the same set of views into ``build/1g2/views``, from the grade's
+  constraints (``create_clock -period 833``). The models stay within 0.78 ps of flat timing at every
+  corner, and each constraint file gives the sign-off slacks within 0.001 ps.
+* Scan. 24 chains, 23 on ``clk`` of 621 or 622 flops and one of 109 on ``hclk``. Chain contents differ from
+  the 1.0 GHz grade's, so the chip's test program takes the grade's chain file.
+
+========================================  =======================  =======================
+figure                                    1.0 GHz, release 1.2     1.2 GHz grade
+========================================  =======================  =======================
+setup at SS, TT, FF (ps, sign-off)        +96.3, +258.9, +326.7    +53.2, +133.5, +169.0
+hold at SS, TT, FF (ps, sign-off)         +37.2, +22.3, +11.1      +34.0, +21.2, +10.7
+``clk`` insertion at SS, TT, FF (ps)      270.1, 205.5, 169.8      265.4, 197.3, 159.7
+``hclk`` insertion at SS, TT, FF (ps)     142.0, 104.4, 83.5       128.3, 94.9, 76.1
+port registers to the mean, worst (ps)    14.2                     12.7
+========================================  =======================  =======================
+
+The insertion figures are ours, counted as in Clocks. The worst hold at FF, +10.7 ps, leaves the chip the
+same margin for flat timing as the 1.0 GHz grade.
+
+Power and IR drop at 1.2 GHz
+----------------------------
+
+At TT on the workload, at 0.833 ns, the standard cells draw 11.51 mW at full load and 0.83 mW idle. Each
+SRAM counts 3.6 mW at full rate, 28.8 mW for the eight. Counting each SRAM once, one engine draws 40.3 mW
+at full load, 57.6 mA on each rail at 0.7 V, and four engines draw 161 mW and 230 mA (1.0 GHz: 33.5 mW
+and 48 mA an engine).
+
+The block keeps 0.6% of the 3% IR-drop limit at this grade and the chip grid 2.4% (16.8 mV). Sign-off
+read 0.52% (3.6 mV) in the block, fed at its M7 pins, against the goal of 0.6%. Our estimate of 1.3% to
+2.7% for the chip grid was made at a power density of 1.6 W/mm2 with each rail's bumps about 50 um apart,
+the lower figure with source points on the straps under each pad and the upper with one point a bump.
+Scaled with the engines' current it becomes about 1.6% to 3.2% at the grade's power. The chip grid must
+therefore land its straps under the pads as in the lower estimate, with either grade: at the upper one
+the 1.0 GHz grade also reaches 2.7% + 1.0% in the worst case. These are estimates, because the SRAM has
+only a typical view.
+
 Outline and pins
 ================
 
