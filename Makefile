@@ -266,6 +266,7 @@ signoff: final eco grades
 	cat $(BUILD)/signoff/eco1.log; \
 	for grade in $(GRADES); do cat $(BUILD)/$$grade/signoff/full.log; done; \
 	echo "=== sign-off runs ended in $$(($$(date +%s) - start)) s"; \
+	$(MAKE) --no-print-directory drc-windows test-drc-windows || { echo "drc-windows FAILED"; status=1; }; \
 	$(MAKE) --no-print-directory eco-checks || { echo "eco-checks FAILED"; status=1; }; \
 	for grade in $(GRADES); do \
 	  $(MAKE) --no-print-directory GRADE=$$grade grade-checks || { echo "grade $$grade checks FAILED"; status=1; }; \
@@ -284,6 +285,33 @@ signoff-base: final
 	  $(MAKE) --no-print-directory $$jobs $$check || { echo "$$check FAILED"; status=1; }; \
 	done; \
 	exit $$status
+
+# DRC WINDOW COVERAGE
+# The sign-off command's DRC check runs the deck on a random draw of the die's
+# windows and keeps each window's clipped GDS. drc-windows counts the windows of
+# a 29 by 18 grid that each hand-off's run checked, and for the ECO layout how
+# many of the windows that hold a cell added by the ECO. test-drc-windows shows
+# the count failing on a grid of another pitch and on a run with no window.
+DRC_GRID := 29 18
+DRC_BAD_GRID := 30 18
+DRC_WINDOWS := python3 -B scripts/drc_windows.py
+.PHONY: drc-windows test-drc-windows
+
+drc-windows:
+	$(DRC_WINDOWS) --grid $(DRC_GRID) --def $(ECO)/route/$(DESIGN).def --cells $(ECO)/route/added.txt \
+	  $(BUILD)/signoff/eco1
+	@for grade in $(GRADES); do \
+	  echo "$(DRC_WINDOWS) --grid $(DRC_GRID) --def $(BUILD)/$$grade/route/$(DESIGN).def $(BUILD)/$$grade/signoff/full"; \
+	  $(DRC_WINDOWS) --grid $(DRC_GRID) --def $(BUILD)/$$grade/route/$(DESIGN).def $(BUILD)/$$grade/signoff/full || exit 1; \
+	done
+
+test-drc-windows:
+	@rm -rf $(BUILD)/signoff/no-windows && mkdir -p $(BUILD)/signoff/no-windows/drc
+	@if $(DRC_WINDOWS) --grid $(DRC_BAD_GRID) --def $(ECO)/route/$(DESIGN).def $(BUILD)/signoff/eco1 > /dev/null 2>&1; \
+	then echo "test-drc-windows: a $(DRC_BAD_GRID) grid was not refused"; exit 1; fi
+	@if $(DRC_WINDOWS) --grid $(DRC_GRID) --def $(ECO)/route/$(DESIGN).def $(BUILD)/signoff/no-windows > /dev/null 2>&1; \
+	then echo "test-drc-windows: a run with no window was not refused"; exit 1; fi
+	@echo "test-drc-windows: a wrong grid and a run with no window were refused"
 
 # CHECKS OF A SPEED GRADE
 # A grade is built from scratch, so the base's routed-layout checks serve it,

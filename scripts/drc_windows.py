@@ -8,7 +8,9 @@ cross the cell's edges), merges the draws of several runs, and, given a DEF and 
 names, counts the windows that hold one of those cells and how many of them were checked.
 
 Usage:
-    drc_windows.py --die W H --grid NX NY [--def DEF --cells LIST] RUN_FOLDER...
+    drc_windows.py (--die W H | --def DEF) --grid NX NY [--def DEF [--cells LIST]] RUN_FOLDER...
+
+Without --die, the die's width and height are the DEF's DIEAREA.
 
 It fails when a run folder holds no window, when a window's content is not near its grid cell, when
 two windows of one run fall on one grid cell, or when a listed cell is missing from the DEF.
@@ -89,14 +91,33 @@ def cell_places(def_path, names):
     return {name: (x / units, y / units) for name, (x, y) in places.items()}
 
 
+def die_area(def_path):
+    units = None
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+                if units is None or len(numbers) != 4 or numbers[0] != 0 or numbers[1] != 0:
+                    fail(f"{def_path}: DIEAREA not read as a box from the origin: {line.strip()}")
+                return numbers[2] / units, numbers[3] / units
+    fail(f"{def_path}: no DIEAREA line")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("W", "H"))
+    parser.add_argument("--die", nargs=2, type=float, metavar=("W", "H"))
     parser.add_argument("--grid", nargs=2, type=int, required=True, metavar=("NX", "NY"))
     parser.add_argument("--def", dest="def_path")
     parser.add_argument("--cells", help="file whose first column names cells; '#' starts a comment")
     parser.add_argument("runs", nargs="+")
     args = parser.parse_args()
+    if args.die is None:
+        if not args.def_path:
+            fail("--die or --def is needed")
+        args.die = die_area(args.def_path)
+    print(f"die {args.die[0]:.3f} x {args.die[1]:.3f} um, grid {args.grid[0]} x {args.grid[1]}")
 
     checked = set()
     for run in args.runs:
@@ -111,9 +132,9 @@ def main():
     total = args.grid[0] * args.grid[1]
     print(f"windows_checked {len(checked)} of {total}")
 
-    if args.def_path or args.cells:
-        if not (args.def_path and args.cells):
-            fail("--def and --cells go together")
+    if args.cells:
+        if not args.def_path:
+            fail("--cells needs --def")
         with open(args.cells) as handle:
             names = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
         if not names:
