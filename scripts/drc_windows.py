@@ -36,21 +36,31 @@ def fail(message):
     sys.exit(1)
 
 
+def median(values):
+    values = sorted(values)
+    middle = len(values) // 2
+    return values[middle] if len(values) % 2 else 0.5 * (values[middle - 1] + values[middle])
+
+
 def window_cell(path, die, grid):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    # The window's place is the largest extent of one layer that stays window-sized: layers that
-    # span the die (rails, boundary) say nothing of it, and a single cell's layers too little.
-    content = db.DBox()
+    # The window's place is read from the layers whose extent stays window-sized: layers that span
+    # the die (rails, boundary) say nothing of it. A wire that crosses the window's edge can stretch
+    # one layer's extent, so each edge of the window is the median of that edge over those layers.
+    boxes = []
     for index in layout.layer_indexes():
         box = top.bbox_per_layer(index)
         if box.empty():
             continue
         box = box.to_dtype(layout.dbu)
         if box.width() <= LARGEST_CONTENT_UM and box.height() <= LARGEST_CONTENT_UM:
-            if content.empty() or box.area() > content.area():
-                content = box
+            boxes.append(box)
+    content = db.DBox()
+    if boxes:
+        content = db.DBox(median([box.left for box in boxes]), median([box.bottom for box in boxes]),
+                          median([box.right for box in boxes]), median([box.top for box in boxes]))
     if content.empty():
         fail(f"{path}: no layer with a window-sized extent")
     pitch_x = die[0] / grid[0]
