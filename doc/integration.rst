@@ -41,8 +41,9 @@ Speed grade at 1.2 GHz
 Release 1.3 adds a grade of the engine with ``clk`` at 1.2 GHz (0.833 ns), with the function of release
 1.2 (*Road-clutter engine specification*, section Speed grade at 1.2 GHz). Either grade takes the same
 place on the chip. Figures in this section come from the grade's layout in ``build/1g2``, built from
-commit ``11dddfc`` (run record Speed grade at 1.2 GHz), and "sign-off" marks the sign-off command's run of
-``signoff/clutter_engine_1g2.toml`` on it.
+commit ``11dddfc`` and rebuilt with the same figures by the release run of commit ``a7bf747`` (run record
+Speed grade at 1.2 GHz), and "sign-off" marks the sign-off command's run of
+``signoff/clutter_engine_1g2.toml`` on it in that release run.
 
 * Outline and pins. The grade's LEF equals the 1.0 GHz grade's byte for byte: the outline, every signal
   pin's layer and shape, the pin order and the M7 supply pins. The grade's pins are fixed from the 1.0 GHz

@@ -117,3 +117,178 @@ The GDS writer stamped each file with the time of its run, so until this release
 same GDS bytes. From commit ``11dddfc`` the GDS is written without stamps, and the old files are compared
 record by record with the dates of the library and structure records set aside. Compared with each
 other, the base and ECO GDS fail that comparison at record 64,274, as they should.
+
+Sign-off runs
+-------------
+
+The release run below judged both hand-offs with the whole sign-off command at the release bars. The
+1.2 GHz grade, ``signoff/clutter_engine_1g2.toml``::
+
+    PASS  equiv        6 of 6 items passed, 1402 s
+    PASS  rtl          7 of 7 items passed, 1727 s
+            note: not a full proof: 30 of 44631 compare points rest on 20000 random cycles
+    PASS  bench        12 of 12 items passed, 1767 s
+            note: the runs took 43 s in all; over 40 s makes gatesim and mutants slow
+    PASS  power        4 of 4 items passed, 2528 s
+    PASS  ir           2 of 2 items passed, 3046 s
+    PASS  coverage     3 of 3 items passed, 3048 s
+    PASS  slack        39 of 39 items passed, 3136 s
+    PASS  routing      6 of 6 items passed, 5706 s
+    PASS  gatesim      16 of 16 items passed, 6944 s
+    PASS  clocks       16 of 16 items passed, 7234 s
+    PASS  drc          3 of 3 items passed, 7568 s
+            note: the deck ran on 105 of the die's 522 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 7637 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS clutter_engine_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures behind it, from the run's report:
+
+=====================================  ==============================================================
+item                                   1.2 GHz grade
+=====================================  ==============================================================
+setup/func                             +53.2 ps SS (``map_tready`` to ``u_map_tx.g_slice[3].out[26]``),
+                                       +133.5 ps TT, +169.0 ps FF (``chirp_start`` to
+                                       ``u_sequencer.strobe``)
+hold/func                              +34.0 ps SS, +21.2 ps TT, +10.7 ps FF (a scan path in
+                                       ``u_bus_bridge``)
+setup/shift, hold/shift                +669.5 ps SS; +10.7 ps FF
+output setup, output hold              +123.2 ps SS (``ego_tready``); +16.8 ps FF (``ahb_hrdata[13]``)
+min_period at the SRAM clock pins      +676 ps at every corner
+clocks                                 port skew 8.5 ps SS on ``clk`` (at most 41.65 ps), 8.8 ps on
+                                       ``hclk``; slew 41.4 ps at TT (at most 60); clock skew 27.7 ps
+IR drop                                0.515% VDD (3.61 mV), 0.423% VSS (2.96 mV); goal 0.6%
+power at TT                            56.58 mW, of which 45.05 mW SRAM (Liberty and 3.6 mW each)
+coverage                               98.8% lines (686 of 694), 98.6% branches (275 of 279)
+mutants                                30 of 30 and 20 of 20 caught
+equivalence                            14,410 of 14,410 registers and 293 of 293 outputs proved
+size                                   86,658 synthesized, 85,891 cells buffers and ties aside
+routing, LVS                           0 opens of 110,950 signal nets, 0 shorts, 0 nets above M7
+=====================================  ==============================================================
+
+The 1.0 GHz grade's run of ``signoff/clutter_engine_eco1.toml`` gave ``SIGNOFF PASS`` with 30 passed and
+antenna, rebuilt, levels and faults not applicable, with the figures of run 09 to the last digit (setup
++96.3 ps, hold +11.1 ps, IR drop 0.30%, 47.29 mW, 86,478 cells synthesized).
+
+The grade's coverage stands below the 1.0 GHz grade's (99.4% and 99.3%). Four lines and two branches
+that the 1.0 GHz runs reach are missed at 0.834 ns: ``bus_bridge.sv`` lines 277 and 281, where a fabric
+reset abandons a request while the core side is still serving it. The bench's reset runs time their
+steps partly in ``clk`` periods and partly in ``hclk`` periods, so their order against a core access
+changes with the ratio. At 1.0 GHz only the ``resets`` run reaches line 277, and once (the per-run
+coverage data of the ECO configuration's run); why it misses at 0.834 ns was not traced further. The testbench is locked for this release, so no run was added, and the case stays open at this
+grade.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a clean clone of commit ``a7bf747`` with an empty build
+folder, in a session that began with none of the earlier builds at hand, with nothing else running
+beside it. It took
+12,097 s (3 hours 22 minutes): 668 s to build the three layouts (release 1.1's base, the ECO layout on
+it, and the grade), 7,648 s for the two sign-off runs side by side with three jobs each, and 3,113 s for
+the DRC-window count and the project's checks of both layouts. Used memory, sampled every 20 s as the
+machine's total less its available memory, peaked at 37.6 GB, during the sign-off runs.
+
+Both sign-off runs gave ``SIGNOFF PASS`` (section Sign-off runs). The project's checks, in the order
+``make signoff`` runs them::
+
+    drc-windows FAILED
+    === eco eco-equiv-route passed in 43 s
+    === eco scan-shift passed in 5 s
+    === eco test-scan-shift passed in 4 s
+    === eco reset-state passed in 1 s
+    === eco test-reset-state passed in 6 s
+    === eco eco-bench-cases passed in 1 s
+    === eco eco-probe passed in 3 s
+    === eco test-eco-probe passed in 2 s
+    === eco figures passed in 801 s
+    === eco test-figures passed in 296 s
+    === eco power-groups passed in 17 s
+    === eco views passed in 608 s
+    === eco views-spef-compare passed in 26 s
+    === eco eco-abstract-pins passed in 1 s
+    === eco test-eco-abstract-pins passed in 1 s
+    === 1g2 equiv passed in 26 s
+    === 1g2 equiv-route passed in 9 s
+    === 1g2 scan-shift passed in 4 s
+    === 1g2 test-scan-shift passed in 3 s
+    === 1g2 reset-state passed in 1 s
+    === 1g2 test-reset-state passed in 5 s
+    === 1g2 figures passed in 894 s
+    === 1g2 test-figures passed in 320 s
+    === 1g2 power-groups passed in 17 s
+    === 1g2 views passed in 644 s
+    === 1g2 views-spef-compare passed in 25 s
+    === 1g2 probe passed in 4 s
+    === 1g2 pins passed in 1 s
+    === make signoff ended in 11429 s
+
+The grade's figures equal those of
+the trial-2 run above: idle ratio 7.2% over the bench's spacing and 8.5% over the rig's 4 us chirp,
+99.8% of flops gated, no SLVT cell, ``clk`` insertion 265.4, 197.3 and 159.7 ps, port registers within
+12.7 ps of the mean. The grade's scan chains: 23 on ``clk`` of 621 or 622 flops and one of 109 on
+``hclk``, 24 of 24 shifting, and the cut chain caught. Its abstract's 479 pins equal the 1.0 GHz grade's,
+shape for shape, and the buried-pin test fails as it should.
+
+The command ended with status 2, on one step alone. The DRC-window count, added in ``a7bf747``, refused
+the grade's window 59: a wire on M3 crossing the window's south edge stretched that layer's extent to
+3.8 um beyond the edge, and the count took the largest window-sized extent as the window's place.
+Commit ``b37eb5d`` takes each edge of a window as the median of that edge over its window-sized layers.
+``make drc-windows test-drc-windows`` at ``b37eb5d`` on the same run folders::
+
+    build/signoff/eco1: 105 windows
+    windows_checked 105 of 522
+    listed_cells 971 in 95 windows, of which 19 checked
+    build/1g2/signoff/full: 105 windows
+    windows_checked 105 of 522
+    test-drc-windows: a wrong grid and a run with no window were refused
+
+Grids of 30 by 18, 26 by 16 and 29 by 17 fail on both folders with the mended count, as they should. The
+two draws together cover 116 grid cells. The release run was not repeated at ``b37eb5d``.
+
+The 1.0 GHz layouts rebuilt byte for byte
+-----------------------------------------
+
+The release run's build folder holds files whose SHA-256 begins with the same 16 digits as those listed
+in section The 1.0 GHz grade rebuilt, all twelve: release 1.1's synthesized netlist, routed DEF and netlist, scan chains, LEF
+and GDS, and the same six of the ECO layout. Those earlier files were built in an earlier session,
+and with the GDS now written without stamps, the GDS files too are equal. The grade's routed layout
+repeated trial 2 exactly (setup +43.8 ps, hold +11.5 ps, 103,436 cells, 73 overflowing gcell edges in
+the flow's reports), and its LEF again equals the 1.0 GHz LEF byte for byte.
+
+CI
+--
+
+CI runs the grade's bench at 0.833 ns, its synthesis and placement, the equivalence of its placed netlist
+to the patched RTL, its early sign-off run and its floorplan check, after the 1.0 GHz steps. On commit
+``b37eb5d``, ``.ci/run`` in a clean clone with an empty HOME and only ``PATH`` set passed all 12 steps
+in 1,081 s, with two of the DRC runs below beside it; in a clean clone of ``60e71dc`` with nothing
+beside it, 798 s. The grade's steps took 427 s of that run::
+
+    === grade-bench passed in 69 s
+    === grade-place passed in 46 s
+    === grade-equiv passed in 25 s
+    === grade-early passed in 216 s
+    === grade-check passed in 71 s
+    12 passed, 0 failed
+
+What failed and what went unchecked
+-----------------------------------
+
+- The release run's DRC-window count failed on a true draw (above); the count was mended after the run
+  and the run was not repeated.
+- DRC ran on part of the die. After the release run, the sign-off command's DRC check ran alone on the
+  grade's layout of that run with seeds 2 to 7 (``signoff run signoff/clutter_engine_1g2.toml --only drc
+  --seed N -j 3``, each into a folder of its own, two to four side by side, 20 to 22 minutes each); each
+  passed on 105 windows with no judged marker (57,873 to 63,024 markers in 12 to 15 rules that stock
+  blocks break too). With the release run's draw, ``scripts/drc_windows.py`` counts 287 of the die's 522
+  windows checked; the other 235 were not.
+- At 0.834 ns the bench misses four lines and two branches of ``bus_bridge.sv`` that the 1.0 GHz runs
+  reach (section Sign-off runs). The locked testbench was not changed.
+- The grade's trials compared only one lever, synthesis and repair at the grade's period; levers 3 to 6
+  and the RTL candidates of the specification were not tried, since no class fell short.
+- The grade's timing at SS and FF at the SRAM pins, its SRAM power and its IR drop rest on the SRAM's
+  typical-only Liberty view and are estimates.
+- The grade's ``make eco-overflow`` count over the whole die was not made; its own route's count is 73.
+- The grade's chip-level hold margin was judged from the block's own FF slack (+10.7 ps); no flat timing
+  of a chip with the grade's views was run.

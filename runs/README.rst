@@ -21,6 +21,9 @@ run   commit    LANES / ENTRIES    stage reached       WNS (ps)    TNS (ns)  hol
 08    2d1ded2   3 / 22, 19-bit     routed, GDS         +91.4       0         +11.0 (FF)  156       0      100,978   15,224
 09    ca8eab2   3 / 22, 19-bit     ECO, routed, GDS    +96.3 (o)   0         +11.1 (FF)  6 (g)     0      101,823   15,306
 09r   b2221ce   3 / 22, 19-bit     release run, both   +96.3 (s)   0         +11.1 (FF)  144 (w)   0      101,823   15,306
+10a   7525243   3 / 22, 19-bit     1.2 GHz, routed     +29.0 (p)   0         +12.3 (FF)  90        0      107,214   not kept
+10b   11dddfc   3 / 22, 19-bit     1.2 GHz, routed     +43.8 (p)   0         +11.5 (FF)  73        0      103,436   15,644
+10r   a7bf747   3 / 22, 19-bit     release run, both   +53.2 (t)   0         +10.7 (FF)  73        0      103,436   15,644
 ====  ========  =================  ==================  ==========  ========  ==========  ========  =====  ========  ==========
 
 (o) the flow's timer on OpenROAD's extraction with sign-off's via resistances, which the ECO stage
@@ -31,7 +34,11 @@ figures of the ECO layout, with the base at +96.7 and +9.2 ps. (w) ``make eco-ov
 a fresh global route of the whole die (122 on the base layout). (e) synthesis's own estimate with a
 layout estimate and no repair. Runs 04 to 06 give the flow's own timer; the sign-off figures of runs 04,
 06 and 07 are in their records. (i) ideal clocks, AHB inputs with a minimum input delay of 0 against 75
-ps of hold uncertainty, left for the clock-tree stage.
+ps of hold uncertainty, left for the clock-tree stage. (p) runs 10a and 10b are the 1.2 GHz grade, timed
+at its period of 0.833 ns by the flow's timer on its own extraction. The area of run 10b is the sign-off
+command's cell area; run 10a's area was not kept. (t) run 10r is the release run of both hand-offs from
+an empty build folder, which rebuilt runs 09 and 10b: the sign-off command's figures of the grade at
+0.833 ns, with the 1.0 GHz ECO layout at +96.3 and +11.1 ps as in run 09r.
 
 Records:
 
@@ -52,9 +59,13 @@ Records:
   layout of release 1.1: its review, the cone copy, clock gate, scan, placement, routing and hold on
   sign-off's extraction, the ``[frozen]`` figures, the sign-off runs of the ECO layout and the
   release run of both configurations.
+- ``10-speed-grade-1g2.rst``: release 1.3, the 1.2 GHz speed grade on the same outline and pins: the
+  budget at 0.833 ns, the two trials, the fixed pins, the Vt mix, clock trees and hold, power, the
+  1.0 GHz layouts rebuilt byte for byte, the sign-off runs and the release run of both hand-offs.
 
 Pictures up to run 06 are the stage pictures of ``make place`` and ``make route`` reduced with
 ImageMagick (``convert place.png -resize 640x -colors 16 PNG8:place-3.png``). ``route-7.png`` and
 ``route-8.png`` are ``build/route/modules.png`` of runs 07 and 08, written by
 ``scripts/module_picture.py``. ``eco-9.png`` is ``build/eco/route/eco.png`` of run 09, written by
-``scripts/eco_picture.py``.
+``scripts/eco_picture.py``. ``route-10.png`` is ``build/1g2/route/modules.png`` of run 10b, written by
+``scripts/module_picture.py``.
