@@ -256,6 +256,22 @@ and with the GDS now written without stamps, the GDS files too are equal. The gr
 repeated trial 2 exactly (setup +43.8 ps, hold +11.5 ps, 103,436 cells, 73 overflowing gcell edges in
 the flow's reports), and its LEF again equals the 1.0 GHz LEF byte for byte.
 
+The earlier releases
+--------------------
+
+After the release run, clean clones of ``969ccbc``, ``36081dc`` and ``b2221ce``, each with an empty build
+folder, were built side by side (``make final``, and ``make final eco`` for ``b2221ce``) in 150, 151 and
+574 s. ``969ccbc`` gave run 07's figures in the flow's reports (112,708 cells, setup +65.8 ps, hold
++12.1 ps, 22 overflowing gcell edges). ``36081dc``'s synthesized netlist, routed DEF and netlist, scan
+chains and LEF equal those of run 10r's base byte for byte, and its GDS record for record but for the
+dates. ``scripts/compare_builds.sh`` on ``b2221ce``'s folder against run 10r's::
+
+    same     2db70566afbc1a9e  final/clutter_engine.gds (gds_compare: 22577121 records the same, 121 of them but for their dates)
+    same     e4a0e8061c610450  eco/final/clutter_engine.gds (gds_compare: 22762274 records the same, 122 of them but for their dates)
+    12 of 12 files the same
+
+(the other ten lines read ``same`` with the sums listed above).
+
 CI
 --
 
