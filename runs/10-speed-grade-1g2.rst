@@ -272,6 +272,15 @@ dates. ``scripts/compare_builds.sh`` on ``b2221ce``'s folder against run 10r's::
 
 (the other ten lines read ``same`` with the sums listed above).
 
+Overflow over the whole die
+---------------------------
+
+The count of ``make eco-overflow``, a fresh global route of the whole die on a routed database, ran on
+the layouts of run 10r after the release run: 122 gcell edges on release 1.1's base and 144 on the ECO
+layout, as in run record 09, and 50 on the grade (``make ECO=build/1g2
+build/1g2/overflow/eco/overflow.txt``, which points the same rule at the grade's database), each edge
+one track over the adjusted capacity with free tracks left. The grade's own route had counted 73.
+
 CI
 --
 
@@ -305,6 +314,5 @@ What failed and what went unchecked
   and the RTL candidates of the specification were not tried, since no class fell short.
 - The grade's timing at SS and FF at the SRAM pins, its SRAM power and its IR drop rest on the SRAM's
   typical-only Liberty view and are estimates.
-- The grade's ``make eco-overflow`` count over the whole die was not made; its own route's count is 73.
 - The grade's chip-level hold margin was judged from the block's own FF slack (+10.7 ps); no flat timing
   of a chip with the grade's views was run.
