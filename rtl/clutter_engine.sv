@@ -55,6 +55,14 @@ module clutter_engine #(
     .core_reset  (core_reset)
   );
 
+  // The two outputs that are not straight from a register fall with rst_n, before core_reset
+  // reaches their units, so no transfer is taken once the reset has begun.
+  logic ego_ready_core;
+  logic map_valid_core;
+
+  assign ego_tready = ego_ready_core && rst_n;
+  assign map_tvalid = map_valid_core && rst_n;
+
   // SEQUENCER
   logic        state_clear;
   logic        state_load;
@@ -268,7 +276,7 @@ module clutter_engine #(
     .scan_en    (scan_en),
     .ego_tvalid (ego_tvalid),
     .ego_tdata  (ego_tdata),
-    .ego_tready (ego_tready),
+    .ego_tready (ego_ready_core),
     .ego_vx     (ego_vx),
     .ego_vy     (ego_vy),
     .ego_yaw    (ego_yaw)
@@ -448,7 +456,7 @@ module clutter_engine #(
     .beat_last  (beat_last),
     .beat_room  (beat_room),
     .map_done   (map_done),
-    .map_tvalid (map_tvalid),
+    .map_tvalid (map_valid_core),
     .map_tdata  (map_tdata),
     .map_tlast  (map_tlast),
     .map_tready (map_tready)

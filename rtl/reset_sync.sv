@@ -1,4 +1,4 @@
-// Core reset with asynchronous assertion and synchronous release.
+// Core reset, asserted and released on clk edges.
 module reset_sync (
   input  logic clk,
   input  logic async_rst_n,
@@ -6,17 +6,15 @@ module reset_sync (
   output logic core_reset
 );
 
+  // Both flops sample the pin without an asynchronous set, so core_reset changes only just after
+  // a clk edge and reaches every register it resets before the same next edge. A reset that rose
+  // within a cycle could meet some registers at one edge and others at the next.
   logic meta;
   logic held;
 
-  always_ff @(posedge clk or negedge async_rst_n) begin
-    if (!async_rst_n) begin
-      meta <= 1'b1;
-      held <= 1'b1;
-    end else begin
-      meta <= 1'b0;
-      held <= meta;
-    end
+  always_ff @(posedge clk) begin
+    meta <= !async_rst_n;
+    held <= meta;
   end
 
   // Scan capture needs the reset asserted from the pin, so scan_mode adds the pin's level. A plain

@@ -61,7 +61,7 @@ reason = "response words change only with the rise of ack and are read once the 
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n is asserted asynchronously and released through reset_sync"
+reason = "rst_n is sampled by the two flops of reset_sync, which assert and release core_reset on clk edges"
 
 # POWER
 [power]

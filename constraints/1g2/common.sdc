@@ -19,8 +19,8 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # CORE RESET
-# rst_n is asserted at any time and only its release is synchronized, so its paths are
-# bounded from the pin, and removal is not checked.
+# rst_n is sampled by the two flops of reset_sync like any asynchronous level, so its paths
+# are bounded from the pin, and hold is not checked.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

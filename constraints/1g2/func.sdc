@@ -33,6 +33,12 @@ set_input_delay {*}$core -min 0 $ego_inputs
 set_output_delay {*}$core -max 450 [get_ports ego_tready]
 set_output_delay {*}$core -min 0 [get_ports ego_tready]
 
+# CORE RESET
+# rst_n is asynchronous. A zero input delay on clk, from the clock's edge at the port, lets
+# the timer reach the reset synchronizer and the two outputs that fall with the pin, and the
+# maximum delay from the pin in common.sdc replaces the clock's requirement.
+set_input_delay 0 -clock clk [get_ports rst_n]
+
 # CHIRP STROBE
 set_input_delay {*}$core -max 500 [get_ports chirp_start]
 set_input_delay {*}$core -min 0 [get_ports chirp_start]
