@@ -344,7 +344,7 @@ grade-checks: $(GRADE_SOURCE_FILE)
 # Every step runs even after one has failed, so that a run shows every fault.
 # The steps after a placement need its layout, and fail without running if it
 # failed. The grade-* steps run the step of that name on the 1.2 GHz grade.
-CI_STEPS := bench bound-checks eco-bench place equiv early check \
+CI_STEPS := bench bound-checks reset-race eco-bench place equiv early check \
   grade-bench grade-place grade-equiv grade-early grade-check
 
 .PHONY: $(filter grade-%,$(CI_STEPS))
@@ -396,6 +396,7 @@ FORCE:
 # The include reads the kit and testbench settings above.
 include tools/figures.mk
 include tools/bound.mk
+include tools/race.mk
 
 # HAND-OFF VIEWS
 include tools/views.mk
