@@ -20,17 +20,29 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # BRIDGE HANDSHAKE
-# The request and link_clear levels from the hclk side are each sampled by a two-flop
-# synchronizer. Their paths are bounded to one core clock period, so the synchronizer sees
-# a settled level a known time after it changes, and hold is not checked between the clocks.
-set core_synchronizers [get_cells {*bridge.u_request_sync.meta* *bridge.u_link_clear_sync.meta*}]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to $core_synchronizers
-set_false_path -hold -from [get_clocks hclk] -to $core_synchronizers
+# The request, ack, link_clear and link_down levels each cross through a two-flop
+# synchronizer, and hold is not checked between the clocks.
+#
+# After a fabric reset drops request, the core end drops ack at the third core edge, at the
+# latest, after request has reached its synchronizer, and a stale ack must reach the hclk
+# synchronizer 1 ns before the hclk edge 5 ns after the drop (specification, section Fabric
+# reset and a stale acknowledge). Three core periods leave 1 ns for the two crossings
+# together, so each is bounded to half of it.
+set request_synchronizer [get_cells *bridge.u_request_sync.meta*]
+set ack_synchronizer [get_cells *bridge.u_ack_sync.meta*]
+set_max_delay 500 -ignore_clock_latency -from [get_clocks hclk] -to $request_synchronizer
+set_max_delay 500 -ignore_clock_latency -from [get_clocks clk] -to $ack_synchronizer
+set_false_path -hold -from [get_clocks hclk] -to $request_synchronizer
+set_false_path -hold -from [get_clocks clk] -to $ack_synchronizer
 
-# The ack and link_down levels from the clk side are bounded in the same way.
-set fabric_synchronizers [get_cells {*bridge.u_ack_sync.meta* *bridge.u_link_down_sync.meta*}]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $fabric_synchronizers
-set_false_path -hold -from [get_clocks clk] -to $fabric_synchronizers
+# The link_clear and link_down levels are bounded to one core clock period, so each
+# synchronizer sees a settled level a known time after it changes.
+set link_clear_synchronizer [get_cells *bridge.u_link_clear_sync.meta*]
+set link_down_synchronizer [get_cells *bridge.u_link_down_sync.meta*]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to $link_clear_synchronizer
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $link_down_synchronizer
+set_false_path -hold -from [get_clocks hclk] -to $link_clear_synchronizer
+set_false_path -hold -from [get_clocks clk] -to $link_down_synchronizer
 
 # HELD COMMAND AND RESPONSE
 # The command words change only on the edge that raises request, and the core captures

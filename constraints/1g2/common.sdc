@@ -1,7 +1,7 @@
 # Constraints shared by the modes of the 1.2 GHz speed grade. They equal the 1.0 GHz
 # grade's but for the bounds of the crossings and the core reset, which each mode sets in
-# crossing_bound before it sources this file: one functional core period of the grade
-# (833 ps) in func, and the 1.0 GHz grade's 1,000 ps in shift.
+# crossing_bound and handshake_bound before it sources this file: in func one functional
+# core period of the grade (833 ps) and 750 ps, in shift the 1.0 GHz grade's 1,000 and 500 ps.
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95
@@ -25,19 +25,30 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # BRIDGE HANDSHAKE
-# The request and link_clear levels from the hclk side are each sampled by a two-flop
-# synchronizer. Their paths are bounded to no more than one core clock period, so the
-# synchronizer's first stage sees a settled level no later than the second core edge after
-# the change, and hold is not checked between the clocks.
-set core_synchronizers [get_cells {*bridge.u_request_sync.meta* *bridge.u_link_clear_sync.meta*}]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to $core_synchronizers
-set_false_path -hold -from [get_clocks hclk] -to $core_synchronizers
+# The request, ack, link_clear and link_down levels each cross through a two-flop
+# synchronizer, and hold is not checked between the clocks.
+#
+# After a fabric reset drops request, the core end drops ack at the third core edge, at the
+# latest, after request has reached its synchronizer, and a stale ack must reach the hclk
+# synchronizer 1 ns before the hclk edge 5 ns after the drop (specification, section Fabric
+# reset and a stale acknowledge). The two crossings together may take 4 ns less three core
+# periods, and each is bounded to half of that, handshake_bound.
+set request_synchronizer [get_cells *bridge.u_request_sync.meta*]
+set ack_synchronizer [get_cells *bridge.u_ack_sync.meta*]
+set_max_delay $handshake_bound -ignore_clock_latency -from [get_clocks hclk] -to $request_synchronizer
+set_max_delay $handshake_bound -ignore_clock_latency -from [get_clocks clk] -to $ack_synchronizer
+set_false_path -hold -from [get_clocks hclk] -to $request_synchronizer
+set_false_path -hold -from [get_clocks clk] -to $ack_synchronizer
 
-# The ack and link_down levels from the clk side are bounded in the same way. Either bound
-# is shorter than the hclk period as well.
-set fabric_synchronizers [get_cells {*bridge.u_ack_sync.meta* *bridge.u_link_down_sync.meta*}]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $fabric_synchronizers
-set_false_path -hold -from [get_clocks clk] -to $fabric_synchronizers
+# The link_clear and link_down levels are bounded to no more than one core clock period, so
+# each synchronizer's first stage sees a settled level no later than the second core edge
+# after the change. Either bound is shorter than the hclk period as well.
+set link_clear_synchronizer [get_cells *bridge.u_link_clear_sync.meta*]
+set link_down_synchronizer [get_cells *bridge.u_link_down_sync.meta*]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to $link_clear_synchronizer
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $link_down_synchronizer
+set_false_path -hold -from [get_clocks hclk] -to $link_clear_synchronizer
+set_false_path -hold -from [get_clocks clk] -to $link_down_synchronizer
 
 # HELD COMMAND AND RESPONSE
 # The command words change only on the edge that raises request, and the core captures

@@ -20,8 +20,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
 # CROSSING AND RESET BOUNDS
-# One core clock period of this grade.
+# One core clock period of this grade, and for the request and ack crossings half of 4 ns
+# less three core periods (see BRIDGE HANDSHAKE in common.sdc).
 set crossing_bound 833
+set handshake_bound 750
 
 source [file join [file dirname [info script]] common.sdc]
 

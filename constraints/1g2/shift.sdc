@@ -25,10 +25,11 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports rst_n]
 
 # CROSSING AND RESET BOUNDS
-# The 1.0 GHz grade's 1,000 ps, so that the two grades' shift constraints are the same.
-# Both clocks run at 5,000 ps while shifting, so the bounds stay well inside one period of
-# either clock and the synchronizer's reasoning holds.
+# The 1.0 GHz grade's 1,000 and 500 ps, so that the two grades' shift constraints are the
+# same. Both clocks run at 5,000 ps while shifting, so the bounds stay well inside one period
+# of either clock and the synchronizer's reasoning holds.
 set crossing_bound 1000
+set handshake_bound 500
 
 source [file join [file dirname [info script]] common.sdc]
 
