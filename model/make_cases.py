@@ -13,7 +13,7 @@ RINGS = 128
 RING_PATCHES = 16
 FIELD_OF_VIEW = 60.0
 PREDICTED_LANES = (3, 4, 5)
-PREDICTED_ENTRIES = (16, 20, 22, 24)
+PREDICTED_ENTRIES = (16, 20, 22, 24, 28)
 COMMAND = "python3 model/make_cases.py"
 
 
@@ -100,6 +100,32 @@ def rings_wide_scene():
     )
 
 
+def road_side_scene():
+    """Sensor 1.5 m ahead of the rear axle, looking 50 to 130 degrees off the direction of travel."""
+    patches = []
+    for ring in range(RINGS):
+        amplitude = max(1, 150000 // (50 + ring))
+        for k in range(RING_PATCHES):
+            azimuth = math.radians(50 + 80 * k / (RING_PATCHES - 1))
+            patches.append(model.Patch(
+                range_bin=ring,
+                amplitude=amplitude,
+                ux=round(1023 * math.cos(azimuth)),
+                uy=round(1023 * math.sin(azimuth)),
+                lever=round(48 * math.sin(azimuth)),
+                bounce=(True, True),
+            ))
+    return model.Scene(
+        patches=patches,
+        vx=2560, vy=0, yaw=410,
+        bin_factor=0x2000,
+        reflectors=(
+            model.Reflector.from_register(0x01640104),
+            model.Reflector.from_register(0x013C3E08),
+        ),
+    )
+
+
 # RANDOM SCENE
 
 def random_scene(seed=7):
@@ -132,10 +158,11 @@ CASES = {
     "road": road_scene,
     "road_offset4": road_offset4_scene,
     "rings_wide": rings_wide_scene,
+    "road_side": road_side_scene,
     "random": random_scene,
 }
 
-ROAD_CASES = ("road", "road_offset4", "rings_wide")
+ROAD_CASES = ("road", "road_offset4", "rings_wide", "road_side")
 
 
 # FILE WRITERS

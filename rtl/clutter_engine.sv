@@ -1,7 +1,7 @@
 // Road-clutter and multipath echo engine.
 module clutter_engine #(
   parameter  int LANES       = 3,
-  parameter  int ENTRIES     = 22,
+  parameter  int ENTRIES     = 28,
   localparam int SCAN_CHAINS = 24
 ) (
   input  logic                   clk,
