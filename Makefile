@@ -5,10 +5,10 @@ LANES ?=
 THREADS ?= 8
 
 # SPEED GRADE
-# Without GRADE the 1.0 GHz grade is built: release 1.1's base layout here, and
-# release 1.2's ECO layout from it (see FUNCTIONAL ECO below). GRADE=1g2 builds
-# the 1.2 GHz grade from scratch in a folder of its own, from the RTL of release
-# 1.2 (rtl/ with the patches in eco/, copied into that folder), with the
+# Without GRADE the 1.0 GHz grade is built: the base layout from rtl/ here, and
+# the ECO layout from it (see FUNCTIONAL ECO below). GRADE=1g2 builds the
+# 1.2 GHz grade from scratch in a folder of its own, from the ECO's RTL (rtl/
+# with the patches in eco/, copied into that folder), with the
 # constraints in constraints/1g2, the settings that flow/grade_1g2.tcl changes
 # and its own sign-off configuration. The 1.0 GHz grade reads none of these.
 GRADE ?=
@@ -25,8 +25,8 @@ BUILD := build/$(GRADE)
 CONSTRAINTS := constraints/$(GRADE)
 CONFIGURATION := $(DESIGN)_$(GRADE)
 LIMITS_FILE := signoff/$(DESIGN)_$(GRADE).limits.toml
-# The grade's RTL is release 1.2's, whose mutants and coverage the 1.0 GHz
-# grade's runs judge, so its bench runs alone, at the grade's clock.
+# The grade's RTL is the ECO's, whose mutants and coverage the 1.0 GHz grade's
+# runs judge, so its bench runs alone, at the grade's clock.
 BENCH_CHECKS := lock,design,bench
 GRADE_SETTINGS := flow/grade_$(GRADE).tcl
 GRADE_INPUTS := $(GRADE_SETTINGS) flow/grade_$(GRADE)_pins.tcl
@@ -229,14 +229,15 @@ early: $(BUILD)/place/$(DESIGN).odb
 bench: $(GRADE_SOURCE_FILE)
 	signoff run signoff/$(CONFIGURATION).toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
 
-# The two layouts handed to the chip, release 1.2's ECO layout at 1.0 GHz and
-# the 1.2 GHz grade, are judged side by side, each by its own configuration
-# and with three jobs, since one whole run needs about 30 GB at this size with
-# five. The project's own checks of each routed layout and its hand-off views
-# follow, and every one runs even after a failure. SIGNOFF_FLAGS takes
-# --release or --record. Release 1.1's base layout, which is now the ECO's start
-# and not a hand-off, has a target of its own (signoff-base).
-SIGNOFF_JOBS ?= 3
+# The two layouts handed to the chip, the ECO layout at 1.0 GHz and the 1.2 GHz
+# grade, are judged side by side, each by its own configuration and with two
+# jobs: the two runs of layouts of about 100,000 cells peaked at 37.6 GB with
+# three jobs each, and these layouts have 120,000 and 136,000 cells. The
+# project's own checks of each routed layout and its hand-off views follow, and
+# every one runs even after a failure. SIGNOFF_FLAGS takes --release or
+# --record. The base layout, which is the ECO's start and not a hand-off, has a
+# target of its own (signoff-base).
+SIGNOFF_JOBS ?= 2
 SIGNOFF_FLAGS ?=
 # The constraint views take twelve single-threaded timer sessions of about a
 # quarter of an hour each, so they run side by side.
@@ -405,9 +406,9 @@ include tools/views.mk
 include tools/eco_checks.mk
 
 # FUNCTIONAL ECO
-# The frozen RTL, testbench and flow of release 1.1 build the base layout. An
-# ECO patches a copy of rtl/, tb/ and design.json in the build folder and
-# carries its changed cones into the base's routed database.
+# rtl/, tb/ and the flow build the base layout. An ECO patches a copy of rtl/,
+# tb/ and design.json in the build folder and carries its changed cones into the
+# base's routed database.
 ECO := $(BUILD)/eco
 ECO_SOURCE := $(ECO)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -458,7 +459,7 @@ eco: $(ECO)/final/$(DESIGN).gds $(ECO)/final/$(DESIGN).lef $(ECO)/route/eco.png
 include tools/eco.mk
 
 # SPEED GRADE SOURCES
-# A grade is built from the RTL and testbench of release 1.2: a copy of rtl/,
+# A grade is built from the ECO's RTL and testbench: a copy of rtl/,
 # tb/ and design.json with the patches in eco/ applied, whose design file then
 # names the copies and gives the grade's core clock.
 ifneq ($(GRADE),)

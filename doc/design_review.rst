@@ -142,13 +142,16 @@ on the RTL of commit ``0d1aa9b``. The Murphi runs are those of *Models*, section
        bins, need 24 words of one bank per ring. With 8 entries about 16 must be written before the lanes
        move on, so RUN takes about 3,950 cycles and the chirp about 4,500.
      - serious
-     - Deeper merge buffers (``ENTRIES``, 22 at three lanes). Feeding each lane from its own table with
-       addresses one ring apart was not taken, because it ties the engine to one ring length and table
-       order. The sizing cases include rings that span all Doppler words, and the depth follows from the
-       reference model.
-     - Reference model (*Merge buffer sizing*, worst of 18 all-Doppler ring scenes 3,223 cycles at 22
-       entries) and bench run ``test=workload`` with one such scene (2,587 cycles, ``FIGURE
-       s2_chirp_cycles``). In part, because the testbench does not run the worst scene.
+     - Deeper merge buffers (``ENTRIES``, 28 at three lanes since release 1.4). Feeding each lane from its
+       own table with addresses one ring apart was not taken, because it ties the engine to one ring
+       length and table order. The sizing cases include rings that span all Doppler words, a side-looking
+       sensor's grid whose words come back half a ring later, and 800 seeded road grids, and the depth
+       follows from the reference model.
+     - Reference model (*Merge buffer sizing*, at 28 entries and three lanes the worst all-Doppler ring
+       scene takes 2,590 cycles and the worst road grid 3,278) and bench run ``test=workload`` with one
+       ring scene (2,587 cycles, ``FIGURE s2_chirp_cycles``) and the side-looking grid (2,591 cycles,
+       ``FIGURE side_chirp_cycles``). In part, because the grids sample the road scenes and do not bound
+       them.
    * - S3
      - A one-cycle ``hresetn`` pulse drops ``req`` just as the core end raises ``ack`` for the old access.
        If the ``hclk`` end raised a new ``req`` at once, the late ``ack`` would complete the new transfer

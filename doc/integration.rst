@@ -54,7 +54,7 @@ Speed grade at 1.2 GHz), and "sign-off" marks the sign-off command's run of
 * Views. ``make GRADE=1g2 views`` writes the same set of views into ``build/1g2/views``, from the grade's
   constraints (``create_clock -period 833``). The models stay within 0.78 ps of flat timing at every
   corner, and each constraint file gives the sign-off slacks within 0.001 ps.
-* Scan. 24 chains, 23 on ``clk`` of 621 or 622 flops and one of 109 on ``hclk``. Chain contents differ from
+* Scan. 24 chains, 23 on ``clk`` of 742 or 743 flops and one of 109 on ``hclk``. Chain contents differ from
   the 1.0 GHz grade's, so the chip's test program takes the grade's chain file.
 
 ========================================  =======================  =======================
@@ -260,26 +260,31 @@ each access by a four-phase handshake (*Road-clutter engine specification*, sect
 
 * the levels ``req``, ``link_clear``, ``ack`` and ``link_down``, each through a two-flop synchronizer,
 * the held command and response words, qualified by the synchronized ``req`` or ``ack``,
-* the release of ``rst_n`` through the reset synchronizer.
+* ``rst_n`` through the reset synchronizer, in both directions.
 
-Each of these paths is bounded by ``set_max_delay 1000 -ignore_clock_latency`` and has no hold check.
-In flat timing the chip must keep these bounds from the constraint views, and must not put ``clk`` and
+The ``req`` and ``ack`` paths are bounded by ``set_max_delay 500 -ignore_clock_latency`` (750 in the
+1.2 GHz grade's functional mode), so that after a fabric reset a stale ``ack`` is gone 1 ns before the
+``hclk`` edge that could take it (*Road-clutter engine specification*, section Fabric reset and a stale
+acknowledge). The other paths are bounded to one core period, 1,000 ps (833 in the grade). None has a
+hold check. In flat timing the chip must keep these bounds from the constraint views, and must not put ``clk`` and
 ``hclk`` into asynchronous clock groups, which would remove them.
 
 Scan and test controls
 ======================
 
-The block has 24 scan chains of 14,390 SDFH flops in all (release 1.1), stitched after placement and
-dealt again by clock leaf after the clock tree. The two reset synchronizer flops are not scanned. The
-SDFH output is QN, so a chain inverts at each stage. One load of 621 bits takes 3.1 us at 200 MHz.
+The 1.0 GHz ECO layout has 24 scan chains of 17,176 SDFH flops in all (release 1.4), stitched after
+placement and dealt again by clock leaf after the clock tree. The two reset synchronizer flops are
+scanned like the others. The SDFH output is QN, so a chain inverts at each stage, and a chain of odd
+length inverts its data. One load of 757 bits takes 3.8 us at 200 MHz.
 
-==================  =========  ===================================  =====================
-chains              clock      flops each                           ``scan_out`` inverted
-==================  =========  ===================================  =====================
-0 and 11            ``clk``    620                                  no
-1 to 10, 12 to 22   ``clk``    621                                  yes
-23                  ``hclk``   109, the bridge's ``hclk`` end       yes
-==================  =========  ===================================  =====================
+================================================  ========  ==============================  =====================
+chains                                            clock     flops each                      ``scan_out`` inverted
+================================================  ========  ==============================  =====================
+0, 1, 3, 6, 7, 9, 10, 12, 13, 15, 16, 18, 19, 21  ``clk``   741                             yes
+2, 5, 8, 11, 14, 17, 20, 22                       ``clk``   742                             no
+4                                                 ``clk``   757, with the ECO's 16 flops    yes
+23                                                ``hclk``  109, the bridge's ``hclk`` end  yes
+================================================  ========  ==============================  =====================
 
 ``scan_en`` opens all clock gates and selects the scan inputs. ``scan_mode`` lets ``rst_n`` assert the
 core reset directly, while its release still passes the two synchronizer flops. The chip must hold both
@@ -289,7 +294,9 @@ would reach ``ego_tready`` and ``map_tvalid``.
 
 After a scan test the chip must reset the core with ``rst_n``, as after power-up, before the next chirp.
 Shifting leaves any state in the merge buffers, and their bounds (*Road-clutter engine specification*,
-section Merge sum width) hold only from a core reset. Nothing in the block enforces this reset.
+section Merge sum width) hold only from a core reset. Nothing in the block enforces this reset. Shifting
+also writes the patch tables, so software writes all 2,048 patches again after that reset, before it sets
+the arm bit.
 
 Hand-off views
 ==============

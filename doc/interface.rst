@@ -50,7 +50,8 @@ registered at the port and outputs come from registers, except where the descrip
      - async
      -
      - north
-     - Core reset, active low. Assertion acts at once. Release is synchronized to ``clk`` by two flops.
+     - Core reset, active low. ``ego_tready`` and ``map_tvalid`` fall with it at once. Assertion and
+       release are synchronized to ``clk`` by two flops.
    * - ``hresetn``
      - in
      - 1
@@ -109,7 +110,8 @@ registered at the port and outputs come from registers, except where the descrip
      - ``hclk``
      - 1.25 ns
      - north
-     - Read data, valid in the cycle that completes a read with OKAY. Zero after ``hresetn``.
+     - Read data, valid in the cycle that completes a read with OKAY. Zero from the first ``hclk`` edge
+       with ``hresetn`` low until a transfer next completes through the core.
    * - ``ego_tvalid``, ``ego_tdata[63:0]``
      - in
      - 1, 64
@@ -123,8 +125,8 @@ registered at the port and outputs come from registers, except where the descrip
      - ``clk``
      - 0.45 ns
      - west
-     - Port register ANDed with the inverse of the core reset, so it falls as soon as ``rst_n`` falls
-       and no beat is accepted while the core is in reset.
+     - Port register ANDed with ``rst_n`` and with the inverse of the core reset, so it falls as soon as
+       ``rst_n`` falls and no beat is accepted while the core is in reset.
    * - ``chirp_start``
      - in
      - 1
@@ -138,8 +140,8 @@ registered at the port and outputs come from registers, except where the descrip
      - ``clk``
      - 0.4 ns
      - east
-     - Port register ANDed with the inverse of the core reset, so it falls as soon as ``rst_n`` falls
-       and no beat is offered while the core is in reset.
+     - Port register ANDed with ``rst_n`` and with the inverse of the core reset, so it falls as soon as
+       ``rst_n`` falls and no beat is offered while the core is in reset.
    * - ``map_tdata[255:0]``, ``map_tlast``
      - out
      - 256, 1
@@ -190,11 +192,14 @@ The two resets act on their own domains only. A reset of one domain leaves the o
 Core reset (``rst_n``)
 ----------------------
 
-When ``rst_n`` falls, the core enters reset at once. ``ego_tready`` and ``map_tvalid`` go low without
-waiting for a clock edge, every core register is reset at the next ``clk`` edge, and a chirp in progress
-is abandoned. A map stream that was cut short ends without ``map_tlast``. The patch tables keep their
-contents. All registers return to their reset values, and the sequencer clears the accumulators in its
-CLEAR state after the reset.
+When ``rst_n`` falls, ``ego_tready`` and ``map_tvalid`` go low without waiting for a clock edge. Two
+``clk`` flops synchronize the reset, so every core register is reset at the third ``clk`` edge after
+``rst_n`` falls, or at the fourth if it falls within the setup window of an edge, and all of them at the
+same edge. The core runs on until then, so a table write that it has begun may complete. A chirp in
+progress is abandoned, and a map stream that was cut short ends without ``map_tlast``. The patch tables
+keep their contents, and no table word changes other than that of a write in progress. All registers
+return to their reset values, and the sequencer clears the accumulators in its CLEAR state after the
+reset.
 
 If ``rst_n`` rises in cycle *c*, the core leaves reset at the edge that starts cycle *c* + 2. That cycle
 is the first cycle out of reset and is numbered cycle 0 below. If ``rst_n`` rises within the setup
@@ -334,7 +339,7 @@ after the write has taken effect in the core, and any access can end in ERROR.
    * - ``ahb_hsize`` other than 2 (word), or ``ahb_haddr[1:0]`` not zero
      - ERROR after one wait state. Nothing is done.
    * - A transfer while the link to the core is down (core in reset, or the link not yet back up)
-     - ERROR. Nothing is done.
+     - ERROR after one wait state. Nothing is done.
    * - An address from 0x802C to 0xFFFF (0x8028 to 0xFFFF before release 1.2)
      - ERROR after the core has decoded it. Nothing is done.
    * - Accumulator window while the sequencer is not IDLE at the start of the access
@@ -440,8 +445,9 @@ Reset values apply after a core reset. The fabric reset does not change any regi
        release 1.2.
 
 The sequencer state codes in STATUS [6:4] are 0 IDLE, 1 CLEAR, 2 LOAD, 3 RUN, 4 DRAIN and 5 OUT. The reset
-value of STATUS is that of CLEAR, which the sequencer enters when the core leaves reset. An overrun in
-the same core cycle as a write that clears the overrun bit leaves the bit set.
+value of STATUS is that of CLEAR, which the sequencer enters when the core leaves reset. An overrun sets
+the bit at the end of cycle 2 of its strobe, and a clearing write that takes effect in the core in that
+cycle or earlier leaves it set.
 
 CHIRP_LENGTH, CHIRP_COUNT and CHIRP_LENGTH_MAX change together when a chirp ends, and OVERRUN_COUNT
 changes when an overrun is counted. A read returns the value before or after such a change, not a
@@ -488,7 +494,8 @@ reaches the register unit. Otherwise it ends in ERROR and does nothing. The sequ
 end of cycle 1 of a chirp, so an access that reaches the register unit in cycle 1 or earlier is served.
 A served access uses bank cycles that the chirp does not need and completes before the chirp's first
 accumulator update, so a written value is part of that chirp's map and a read returns the value before
-the chirp.
+the chirp. At the ports, an access is served if the sequencer is IDLE in every core cycle from its address
+phase to its completion, ends in ERROR if it is IDLE in none of them, and may end either way otherwise.
 
 Every bin reads as zero once CLEAR has finished after the core reset, and after each chirp's map
 output.
@@ -524,8 +531,10 @@ length of 1. Stalls and map back-pressure count, since the cycle counter is neve
 shows the length of the last completed chirp, and the testbench reports its longest chirp as
 ``FIGURE chirp_cycles N``.
 
-The target is a length of at most 3,900 cycles on the sustained road-scene workload with ``map_tready``
-held high.
+The target is a length of at most 3,900 cycles with ``map_tready`` held high. The budget holds for any
+road-surface grid of 2,048 patches sorted by range, as any sensor of the emulator sees the road (heading,
+field of view, ego motion and bin factor are free), with both reflectors enabled at any offsets, at every
+legal ``LANES`` value.
 
 
 Where requests meet
@@ -551,7 +560,9 @@ Where requests meet
      - The fetch goes first. The access gets more wait states.
    * - Accumulator access against a strobe
      - If the sequencer is IDLE when the access reaches the register unit, it is served and lands before
-       the chirp accumulates. Otherwise it ends in ERROR. Near the strobe either outcome is correct.
+       the chirp accumulates. Otherwise it ends in ERROR. At the ports, an access is served if the
+       sequencer is IDLE in every core cycle from its address phase to its completion, ends in ERROR if it
+       is IDLE in none of them, and may end either way otherwise.
    * - Accumulator access during CLEAR, LOAD, RUN, DRAIN or OUT
      - ERROR. Nothing is done.
    * - Strobe while busy or in CLEAR
@@ -562,14 +573,15 @@ Where requests meet
      - The first cycle starts a chirp and the second is an overrun.
    * - Arm bit cleared during a chirp
      - The chirp runs to its end. Later strobes are ignored.
-   * - Overrun and a write of 1 to STATUS [2] in the same core cycle
-     - The overrun bit stays set.
+   * - Overrun and a write of 1 to STATUS [2] close together
+     - An overrun sets the bit at the end of cycle 2 of its strobe, and a clearing write that takes effect
+       in the core in that cycle or earlier leaves it set.
    * - A write to CHIRP_LENGTH_MAX that takes effect in the core in cycle *t* + 1 of a chirp's end, the
        cycle at whose end the chirp registers change
      - CHIRP_LENGTH_MAX holds the length of the chirp that ended. No chirp is lost to the clear.
    * - Core reset alone, in mid-traffic
-     - CHIRP_LENGTH_MAX is zero from the first ``clk`` edge in reset, as every core register. The chirp
-       in progress is abandoned and does not count.
+     - CHIRP_LENGTH_MAX is zero from the edge at which the core registers are reset, as every core
+       register. The chirp in progress is abandoned and does not count.
    * - Fabric reset alone, in mid-traffic
      - CHIRP_LENGTH_MAX is not changed by the reset, and a chirp in progress counts when it ends. A
        clearing write that was in progress when ``hresetn`` fell may or may not take effect.

@@ -6,7 +6,10 @@ The engine projects a stored grid of 2,048 road-surface patches into a 128 x 32 
 once per chirp. A chirp strobe arrives every 4,000 core cycles (4 us at 1.0 GHz). On each strobe we take
 the ego motion, the Doppler bin factor and two reflectors, send each patch along its direct path and its
 enabled bounce paths through the lanes, add each result into four accumulator banks, and stream the
-finished map out while clearing it. A chirp, map output included, must end within 3,900 cycles.
+finished map out while clearing it. A chirp, map output included, must end within 3,900 cycles for any
+road-surface grid of 2,048 patches sorted by range, as any sensor of the emulator sees the road, with
+both reflectors enabled at any offsets, at every legal ``LANES`` value (*Road-clutter engine interface*,
+section Chirp length).
 
 The engine is one flat ASAP7 block with three lanes and eight 256 x 128 SRAMs. The requirements name
 about 50,000 placed cells, and three lanes came nearest to that figure. The merge buffers hold most of the
@@ -32,7 +35,7 @@ which this note does not repeat.
    * - port prefixes
      - ``ego_``, ``chirp_``, ``map_``, ``ahb_``, ``scan_``
    * - parameters
-     - ``LANES`` (default 3, legal 3 to 5), ``ENTRIES`` (merge-buffer depth, default 22),
+     - ``LANES`` (default 3, legal 3 to 5), ``ENTRIES`` (merge-buffer depth, default 28),
        ``SCAN_CHAINS`` (24, a local parameter of the top)
    * - SRAM
      - ``fakeram_256x128`` behind the wrapper ``sram_256x128``
@@ -362,10 +365,10 @@ Merge entries
 
 Each bank has a merge buffer of ``ENTRIES`` entries, allocated and served in order as a circular buffer.
 An entry holds a word address (8 bits), four partial sums and its state. A partial sum is as wide as the
-most that one bin can collect while its entry merges: 19 bits at three lanes and 22 entries (see Merge
+most that one bin can collect while its entry merges: 20 bits at three lanes and 28 entries (see Merge
 sum width).
 
-A partial sum is kept as a 14-bit low part, a 5-bit high part and one pending carry. The stored value is
+A partial sum is kept as a 14-bit low part, a 6-bit high part and one pending carry. The stored value is
 (high + carry) 2\ :sup:`14` + low. A merge adds only into the low part and keeps its carry, which the next
 update adds into the high part, so the entry adder is 14 bits long. The low part is as wide as a slot sum,
 which holds 3 x 4,095 at three lanes. The sums go to the bank with the pending carries added, and the
@@ -518,8 +521,8 @@ edge of a pair, the *n*-th selection edge falls at *e* + 2 *n* for even *n* and 
 *n*; from the first edge, at *e* + 2 *n* and *e* + 2 *n* - 1. The other two phases give one or two cycles
 less. The span is therefore at most 2 *n* + 3, and 2 *n* + 2 for even *n*:
 
-* with both selections taken, 2 ``ENTRIES`` - 2 for even ``ENTRIES`` and 2 ``ENTRIES`` - 1 for odd, 42
-  cycles at 22 entries, reached from either edge of a pair;
+* with both selections taken, 2 ``ENTRIES`` - 2 for even ``ENTRIES`` and 2 ``ENTRIES`` - 1 for odd, 54
+  cycles at 28 entries, reached from either edge of a pair;
 * with one idle, at most 8 ``LANES`` - 1, 23 cycles at three lanes (*n* = 11, from the first edge of a
   pair).
 
@@ -534,18 +537,18 @@ which no configuration of the chirp budget uses.
      - Value
    * - longest span (``merge_span``)
      - the larger of 2 ``ENTRIES`` - 2 (even ``ENTRIES``) or 2 ``ENTRIES`` - 1 (odd) and 8 ``LANES``
-       - 1: 42 cycles at three lanes and 22 entries, and at four and five lanes as well
+       - 1: 54 cycles at three lanes and 28 entries, and at four and five lanes as well
    * - most per bin and cycle
      - ``LANES`` x 4,095: 12,285 at three lanes
    * - largest bin sum
-     - 42 x 12,285 = 515,970 at three lanes (687,960 at four, 859,950 at five)
+     - 54 x 12,285 = 663,390 at three lanes (884,520 at four, 1,105,650 at five)
    * - partial sum width (``merge_sum_bits``)
-     - ceil(log2(largest bin sum + 1)): 19 bits at three lanes, 20 at four and five. The low part is
-       ``SLOT_BITS`` wide (14, 14 and 15 bits) and the high part holds the rest (5, 6 and 5 bits).
+     - ceil(log2(largest bin sum + 1)): 20 bits at three and four lanes, 21 at five. The low part is
+       ``SLOT_BITS`` wide (14, 14 and 15 bits) and the high part holds the rest (6 bits each).
 
-A reflector path's amplitude is at most 4,095 x 255 / 256 = 4,079, and a bin reaches 42 full-amplitude
+A reflector path's amplitude is at most 4,095 x 255 / 256 = 4,079, and a bin reaches 54 full-amplitude
 addends only if all three paths of each patch land on it, so the bound is not reached exactly: the hot
-run reaches a span of 42 cycles and a bin sum of 514,626 (see Verification).
+run reaches a span of 54 cycles and a bin sum of 661,662 (see Verification).
 
 The bound holds from a core reset, in every state and mode of the function.
 
@@ -587,26 +590,40 @@ Merge-buffer sizing
 
 Range-sorted rings are the hard case. A ring is a set of patches at one range bin, so all of its direct
 paths go to one bank, and the next ring goes to the next bank. When both reflector range offsets are
-multiples of 4, all three paths of a ring land in the same bank. We size on the worst such case:
+multiples of 4, all three paths of a ring land in the same bank, on up to 24 distinct words when the ring
+spans all 32 Doppler bins. At three lanes a ring of 16 patches takes 16 lane cycles, and the same bank
+sees a new ring every 64 cycles. Its 24 read-modify-writes take 48 cycles, so the banks carry this case
+if the repeated requests to a word merge.
 
-* 128 rings of 16 patches each, with reflector range offsets +4 and +8,
-* each ring spanning all 32 Doppler bins, so each path touches all 8 words of its range bin,
-* hence 24 distinct words of one bank per ring.
+A buffer smaller than that working set fails steeply, and the order of the patches within a ring decides
+how soon. An entry closes at its read, and a bank reads its oldest entry as soon as it can. When the
+Doppler spread of a ring wraps round the 32 bins, as for a side-looking sensor, the 16 patches of a ring
+visit each word of a path twice, about eight patches apart. With fewer entries than words, the older
+entries are read before the second visit, each repeat takes a new entry and a further read-modify-write,
+and while that bank is full the stall freezes every lane and leaves the other three banks idle. Grids
+whose rings all fall in one bank (rings at every fourth range bin, both offsets multiples of 4) load a
+single bank with the whole chirp, so merging alone carries the budget there. A deeper buffer keeps an
+entry open longer behind the ones ahead of it, and merges more.
 
-At three lanes a ring takes 16 lane cycles, and the same bank sees a new ring every 64 cycles. Its 24
-read-modify-writes take 48 cycles, so the banks carry this case if the repeated requests to a word merge.
-A buffer too small for the working set fails steeply. The lanes stall when the ring's new words exceed
-the free entries, and while they wait the bank writes back the oldest words. The ring's later lane steps
-hit those words again, so each such request takes a new entry and costs another read-modify-write.
-Closing an entry at its read adds to this, because a repeat that arrives in the two cycles after the read
-also takes a new entry.
+The reference model measures the chirp length for each depth (*Merge buffer sizing*). The cases are the
+road scenes of the workload, the all-Doppler ring scenes, the side-looking sensor's grid of the workload
+run (road_side) and 800 seeded road grids (road_grids), each at three to five lanes. At three lanes:
 
-The reference model measures the chirp length for each depth (*Merge buffer sizing*). At three lanes
-the worst of 18 all-Doppler ring scenes takes 6,739 cycles at 16 entries, 4,174 at 20 and 3,223 at 22,
-while the road scene takes 2,582 cycles from 12 entries on. The default of 22 is the smallest depth at
-which every road case ends within 3,700 cycles, which leaves 200 cycles of margin. A different order of
-patches within the table, such as feeding each lane from its own ring, was not taken, because it ties
-the engine to one ring length and table order, while a deeper buffer holds for any order.
+=======================  ======  ======  ======  ======  ======  ======
+case                     E=20    E=22    E=24    E=26    E=28    E=32
+=======================  ======  ======  ======  ======  ======  ======
+road, road_offset4       2,582   2,582   2,582   2,582   2,582   2,582
+all-Doppler rings        4,174   3,223   2,590   2,590   2,590   2,590
+road_side                6,110   5,630   2,591   2,591   2,591   2,591
+road grids, worst        7,815   5,719   3,782   3,358   3,278   3,091
+=======================  ======  ======  ======  ======  ======  ======
+
+A depth qualifies when every road case ends within 3,700 cycles, which leaves 200 cycles of margin to the
+budget. The smallest such depth is 26 at three lanes and 24 at four and five. The RTL takes 28 entries at
+three lanes, two above it, because the grids sample the class of road scenes and do not bound it. At 28
+entries the worst grid takes 3,278 cycles at three lanes, 2,878 at four and 2,654 at five. A different
+order of patches within the table, such as feeding each lane from its own ring, was not taken, because it
+ties the engine to one ring length and table order, while a deeper buffer holds for any order.
 
 
 Map output
@@ -645,15 +662,23 @@ The two clocks are asynchronous. Timing is closed at SS, 0.63 V, 100 C with 5% O
 Resets
 ------
 
-Every flop except the two in ``reset_sync`` has a synchronous reset or none, because no ASAP7 scan flop has
-an asynchronous reset. The two ``reset_sync`` flops are set as soon as ``rst_n`` falls and release
-``core_reset`` two ``clk`` edges after ``rst_n`` rises. The output is
+Every flop has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. The two
+``reset_sync`` flops sample ``rst_n`` like any asynchronous level, so ``core_reset`` rises two ``clk`` edges
+after ``rst_n`` falls and falls two edges after it rises. The output is
 
     ``core_reset`` = ``held`` OR (``scan_mode`` AND NOT ``rst_n``),
 
-with ``held`` the second flop. In scan mode the pin therefore asserts ``core_reset`` at once, and the
-release still passes the two flops. The OR form is needed because synthesis built a plain select between
-the pin and ``held`` with a consensus term that let ``rst_n`` past the synchronizer in functional mode.
+with ``held`` the second flop. In functional mode ``core_reset`` therefore changes only just after a
+``clk`` edge, and its tree reaches every register it resets within the cycle, as a timed path. All of
+them take their reset values at the same edge. A reset that rose within a cycle would meet some
+registers at one edge and others at the next, and a table command register could then hold a reset
+address beside a live write enable, which the SRAM acts on at the next edge. In scan mode the pin
+asserts ``core_reset`` at once, and the release still passes the two flops. The OR form is needed
+because synthesis built a plain select between the pin and ``held`` with a consensus term that let
+``rst_n`` past the synchronizer in functional mode.
+
+``ego_tready`` and ``map_tvalid`` are also ANDed with ``rst_n``, so that they fall with the pin and no
+transfer is taken in the two cycles before ``core_reset`` rises.
 
 The bridge's ``hclk`` end takes ``hresetn`` directly as its synchronous reset, because AHB releases it on
 an ``hclk`` edge and a transfer may start on the next one.
@@ -662,9 +687,9 @@ A reset of one domain alone returns that domain to its idle state while the othe
 
 * Core reset alone. All core registers return to their reset values, a chirp in progress is abandoned and
   the sequencer spends 256 cycles in CLEAR. ``ego_tready`` and ``map_tvalid`` are their registers ANDed
-  with the inverse of ``core_reset``, the only outputs that do not come straight from a register. They
-  fall with ``rst_n``, so no transfer is taken while the logic behind them is in reset. A strobe while in
-  reset is ignored. The tables keep their contents. The bridge's core end sets ``link_down``, and AHB
+  with ``rst_n`` and the inverse of ``core_reset``, the only outputs that do not come straight from a
+  register. They fall with ``rst_n``, so no transfer is taken while the logic behind them is in reset or
+  about to be. A strobe while in reset is ignored. The tables keep their contents. The bridge's core end sets ``link_down``, and AHB
   accesses end in ERROR until the link handshake below has finished.
 * Fabric reset alone. The ``hclk`` end returns to idle with ``req`` low. The core end completes any access
   it had already started and returns to idle without answering it. The core, the streams and the chirp
@@ -722,14 +747,23 @@ raised a new ``req`` before that ``ack`` had passed through its synchronizer, it
 ``ack`` as the answer to the new request and return the old response. Two rules exclude this.
 
 * The core end raises ``ack`` only while its synchronized ``req`` is high, and drops it in the cycle after
-  it sees ``req`` low. With two synchronizer flops and one cycle for metastability, a stale ``ack`` is gone
-  no later than 4 ns after ``req`` fell.
+  it sees ``req`` low. The constraints bound the ``req`` and ``ack`` crossings to 500 ps each. ``req``
+  reaches the core's synchronizer within 500 ps of its fall, two flops and the ``ack`` register take at
+  most three core edges (3 ns) after that, and ``ack`` reaches the ``hclk`` synchronizer within 500 ps
+  more. A stale ``ack`` is therefore gone from that synchronizer's input no later than 4 ns after ``req``
+  fell. In the 1.2 GHz grade three core edges take 2.5 ns, and the bounds are 750 ps each.
 * ``req`` stays low for at least three ``hclk`` cycles (7.5 ns) before it rises again, after a reset
   included, and rises only while the synchronized ``ack`` is low. A stale ``ack`` must be high at an
   ``hclk`` edge to be seen. The last edge at which it can be high comes 2.5 ns after ``req`` fell (the next
   one comes at 5 ns, 1 ns after the ``ack`` is gone), so it shows at the synchronizer output from 5 ns to
   7.5 ns. That is the cycle in which the earliest new request would be decided, and the ``ack`` blocks it.
   The margin is the 1 ns before the 5 ns edge.
+
+The sample at 2.5 ns counts only if ``hresetn`` has risen by then. When ``hresetn`` is low for two ``hclk``
+edges, the ``ack`` synchronizer is cleared at 2.5 ns as well, and the first edge that samples ``ack`` is
+the one at 5 ns. The bounds keep a stale ``ack`` 1 ns clear of that edge. At the two 1,000 ps bounds of
+one core period each, the ``ack`` could still be high at 5 ns and answer the next read with the old
+data.
 
 Crossings
 ---------
@@ -740,7 +774,7 @@ The only crossings are these:
 * ``ack`` (``clk`` to ``hclk``) and ``link_down`` (``clk`` to ``hclk``), each through a ``sync_cell``,
 * the held command words (``hclk`` to ``clk``), qualified by the synchronized ``req``,
 * the held response words (``clk`` to ``hclk``), qualified by the synchronized ``ack``,
-* the release of ``rst_n`` through ``reset_sync``.
+* ``rst_n`` through ``reset_sync``, in both directions.
 
 A held word is stable for at least two destination cycles before its qualifier is seen, so its paths are
 given a maximum delay of one destination period, with that reason written next to the constraint.
@@ -838,26 +872,25 @@ Area
 ----
 
 The requirements estimate the block at about 50,000 placed cells. We keep ``LANES`` at 3, the smallest
-accepted lane count, but the ring scenes with all 32 Doppler bins need merge buffers of 22 entries, and
-these make the design nearly twice that estimate. The planned size is therefore about 88,000 synthesized
-cells.
+accepted lane count, but the road grids need merge buffers of 28 entries (see Merge-buffer sizing), and
+these make the design about twice that estimate. The planned size is therefore about 105,000
+synthesized cells.
 
-The flop counts below come from the synthesis of release 1.1 (three lanes, 22 entries, 19-bit partial
-sums), beside those of release 1.0, whose entries kept 25-bit sums (commit ``0d1aa9b``, run record
-Placement after the path fixes).
+The flop counts below come from the synthesis of release 1.4 (three lanes, 28 entries, 20-bit partial
+sums), beside those of release 1.1 (22 entries, 19-bit sums).
 
 .. list-table::
    :header-rows: 1
    :widths: 30 10 10 50
 
    * - Unit
+     - Flops 1.4
      - Flops 1.1
-     - Flops 1.0
      - Contents
    * - merge buffers and banks (4)
+     - 12,212
      - 9,444
-     - 11,652
-     - 2,361 a bank, of which 22 entries of 88 bits take 1,936. The rest are the ring state, the
+     - 3,053 a bank, of which 28 entries of 92 bits take 2,576. The rest are the ring state, the
        registered word matches and the bank's read and sum registers.
    * - lanes (3)
      - 1,470
@@ -880,25 +913,29 @@ Placement after the path fixes).
      - 635
      - shadows, counters, read-modify-write word, command and response
    * - total
+     - 17,160
      - 14,392
-     - 16,600
-     - 1.1: 87,638 cells and 482 clock gates; 1.0: 99,464 cells and 574 clock gates
+     - 1.4: 104,652 cells and 554 clock gates; 1.1: 87,638 cells and 482 clock gates
 
-The size follows from the flops. The netlist has about six cells for each flop, so the 14,392 flops plan
-as about 88,000 cells. At that ratio the requirements' estimate allows about 8,300 flops, fewer than the
-9,444 that the merge buffers alone hold (66% of the flops). A further entry in each bank adds about 400
-flops, and fewer entries break the chirp budget on the ring scenes (see Merge-buffer sizing). The buffer
+The ECO of release 1.2 adds 16 flops to the sequencer, and the 1.2 GHz grade's synthesis of the same RTL
+gives 17,176 flops and 107,359 cells.
+
+The size follows from the flops. The netlist has about six cells for each flop, so the 17,160 flops plan
+as about 105,000 cells. At that ratio the requirements' estimate allows about 8,300 flops, fewer than the
+12,212 that the merge buffers alone hold (71% of the flops). A further entry in each bank adds about 390
+flops, and fewer entries break the chirp budget on the road grids (see Merge-buffer sizing). The buffer
 depth therefore sets the size, and the lane count is already at its floor.
 
 ==================================  ============================
 figure                              cells
 ==================================  ============================
 requirements' estimate              about 50,000 placed
-planned size                        about 88,000 synthesized
-synthesized, release 1.0            99,464
-routed, release 1.0 (run 07)        112,708
+planned size                        about 105,000 synthesized
 synthesized, release 1.1            87,638
 routed, release 1.1 (run 08)        100,980
+synthesized, release 1.4            104,652
+routed, release 1.4, 1.0 GHz        120,966 (ECO layout)
+routed, release 1.4, 1.2 GHz        136,256
 ==================================  ============================
 
 The sign-off limits plan 100,000 cells, and the size check allows 1.5 times that figure.
@@ -1072,9 +1109,11 @@ counters with its own counts, and every AHB transfer with the protocol. The runs
      - Contents
    * - ``test=workload``
      - The road scene with its full-load and idle windows, the road scene at reflector range offsets +4
-       and +8, and the road rings seen by a sensor moving sideways, so that every ring spans all 32
-       Doppler bins. It prints ``FIGURE road_chirp_cycles``, ``r10_chirp_cycles``, ``s2_chirp_cycles``
-       and ``chirp_cycles``, the longest of the three.
+       and +8, the road rings seen by a sensor moving sideways, so that every ring spans all 32 Doppler
+       bins, and, with a table of its own, the side-looking sensor's road grid (road_side, offsets +4
+       and +8), whose Doppler spread brings each word of a ring back half a ring later. It prints
+       ``FIGURE road_chirp_cycles``, ``r10_chirp_cycles``, ``s2_chirp_cycles``, ``side_chirp_cycles``
+       and ``chirp_cycles``, the longest of the four.
    * - ``test=random +seed=1``
      - Random scenes with range, Doppler and amplitude corners, random map back-pressure, parameter
        writes and ego beats near the strobe, table writes during chirps.
@@ -1107,6 +1146,13 @@ counters with its own counts, and every AHB transfer with the protocol. The runs
        mid-chirp with the first accesses after it, and ERROR at 0x802C. The same patch moves
        ``test=bus``'s unmapped register address from 0x8028 to 0x803C.
 
+``tb/reset_race_tb.sv`` (``make reset-race``) is a testbench of its own, because it reaches into the
+design. It cuts eight table writes with ``rst_n`` falling 20 to 280 ps before the edge that loads the
+write into the table command registers, and compares all 1,024 table words after each core reset. A core
+reset that rises within a cycle is modelled as reaching the table address register one edge before every
+other register, the order that harms the tables. The run must see no such edge and no changed word, and
+the planted fault that gives ``reset_sync`` its asynchronous set again must fail it.
+
 Which core cycle takes a clearing write cannot be seen at the ports, so ``test=length_max`` built with
 ``LENGTH_MAX_PROBE`` reads it from the register unit and checks the outcome of the exact collision
 with a chirp end (``make eco-probe``, which must see at least one). The sign-off command runs the bench
@@ -1124,9 +1170,9 @@ width), and the hot run is built to reach that span. In release 1.0 one bin of a
 collected at most 42 x 12,285 = 515,970, below 2\ :sup:`19`, and bits 5 to 10 of its 11-bit high part
 stayed zero. A drawn mutant that held one of these bits at zero survived the sign-off run of release 1.0,
 since no run can reach it, and about 2,100 flops held bits that never changed. Release 1.1 removes them
-(see Merge sum width). With the simulation-only assertions of the merge buffers in place, all seven
-bench runs pass on the RTL of release 1.1, and ``test=hot`` reaches a span of 42 cycles and a bin sum of
-514,626 of the 524,287 that 19 bits hold (``make bound-checks``).
+(see Merge sum width). With the simulation-only assertions of the merge buffers in place, all bench runs
+pass on the RTL of release 1.4 (28 entries), and ``test=hot`` reaches a span of 54 cycles and a bin sum of
+661,662 of the 1,048,575 that 20 bits hold (``make bound-checks``).
 
 On the routed layout of run 08 (release 1.1), as on run 07 before it, the release run of the sign-off
 command ran every bench run on the synthesized and the routed netlist from three random starts and
@@ -1403,5 +1449,6 @@ project's check compares them.
 Open points
 ===========
 
-* Ring scenes. The worst of the 18 all-Doppler ring scenes (3,223 cycles at 22 entries) is measured only
-  by the reference model. The testbench runs one such scene.
+* Road grids. The depth rests on a seeded sample of 800 road grids in the reference model (worst 3,278
+  cycles at 28 entries and three lanes), not on a bound over every grid. The testbench runs the road
+  scenes, one all-Doppler ring scene and the side-looking sensor's grid.
