@@ -8,9 +8,10 @@ THREADS ?= 8
 # Without GRADE the 1.0 GHz grade is built: the base layout from rtl/ here, and
 # the ECO layout from it (see FUNCTIONAL ECO below). GRADE=1g2 builds the
 # 1.2 GHz grade from scratch in a folder of its own, from the ECO's RTL (rtl/
-# with the patches in eco/, copied into that folder), with the
-# constraints in constraints/1g2, the settings that flow/grade_1g2.tcl changes
-# and its own sign-off configuration. The 1.0 GHz grade reads none of these.
+# with the patches in eco/, copied into that folder), with the constraints in
+# constraints/1g2 and its own sign-off configuration, which the 1.0 GHz grade
+# does not read. Both grades take the same settings and the fixed pins of
+# flow/grade_1g2_pins.tcl.
 GRADE ?=
 ifeq ($(GRADE),)
 BUILD := build
@@ -19,7 +20,7 @@ CONFIGURATION := $(DESIGN)
 LIMITS_FILE := signoff/$(DESIGN).limits.toml
 BENCH_CHECKS := lock,design,bench,mutants,coverage
 GRADE_SETTINGS :=
-GRADE_INPUTS :=
+GRADE_INPUTS := flow/grade_1g2_pins.tcl
 else ifeq ($(GRADE),1g2)
 BUILD := build/$(GRADE)
 CONSTRAINTS := constraints/$(GRADE)
@@ -28,8 +29,8 @@ LIMITS_FILE := signoff/$(DESIGN)_$(GRADE).limits.toml
 # The grade's RTL is the ECO's, whose mutants and coverage the 1.0 GHz grade's
 # runs judge, so its bench runs alone, at the grade's clock.
 BENCH_CHECKS := lock,design,bench
-GRADE_SETTINGS := flow/grade_$(GRADE).tcl
-GRADE_INPUTS := $(GRADE_SETTINGS) flow/grade_$(GRADE)_pins.tcl
+GRADE_SETTINGS :=
+GRADE_INPUTS := flow/grade_1g2_pins.tcl
 GRADE_PERIOD_NS := 0.833
 else
 $(error GRADE is empty for the 1.0 GHz grade or 1g2 for the 1.2 GHz grade, not $(GRADE))

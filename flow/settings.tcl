@@ -17,6 +17,11 @@ set site_width 0.054
 set tap_distance 25.0
 
 # PINS
+# Every pin stays where the abstract of release 1.3 has it, so that the chip's
+# routes to the block and the place of either grade do not move. The file was
+# written by scripts/pins_from_lef.py from that abstract; the regions below
+# placed the pins first.
+set pin_file flow/grade_1g2_pins.tcl
 set pin_sides {
   top    {clk hclk rst_n hresetn ahb_*}
   left   {ego_* chirp_*}
