@@ -79,10 +79,10 @@ max = 1.0
 [frozen]
 start = "build/route/clutter_engine.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.2 is a functional ECO on the routed layout of release 1.1"
+reason = "the register of release 1.2 is a functional ECO on the routed base layout"
 except = [
   # The new register u_sequencer.u_chirp_length_max: 16 scan flops and their clock
-  # gate, which joins the clock tree on the leaf net clknet_leaf_5_clk.
+  # gate, which joins the clock tree on the leaf net clknet_leaf_8_clk.
   "u_sequencer.u_chirp_length_max.gen_group[0].group_q[0]$_SDFF_PP0_",
   "u_sequencer.u_chirp_length_max.gen_group[0].group_q[10]$_SDFF_PP0_",
   "u_sequencer.u_chirp_length_max.gen_group[0].group_q[11]$_SDFF_PP0_",
@@ -102,132 +102,127 @@ except = [
   "u_sequencer.u_chirp_length_max.gen_group[0].u_gate.u_icg",
   # Gates of the old read-data and fault cones of u_regs that drive nothing once
   # the new cones are in, removed by the ECO stage (build/eco/route/removed.txt).
-  "_103076_",
-  "_103077_",
-  "_103079_",
-  "_119214_",
-  "_119782_",
-  "_119886_",
-  "_135777_",
-  "_135778_",
-  "_135779_",
-  "_135782_",
-  "_135789_",
-  "_136087_",
-  "_136088_",
-  "_136089_",
-  "_136090_",
-  "_136429_",
-  "_136430_",
-  "_136483_",
-  "_136484_",
-  "_136485_",
-  "_136537_",
-  "_136549_",
-  "_143850_",
-  "_143851_",
-  "_143852_",
-  "_143853_",
-  "_143955_",
-  "_144926_",
-  "_145647_",
-  "_145648_",
-  "_145649_",
-  "_145650_",
-  "_145651_",
-  "_145652_",
-  "_145653_",
-  "_145656_",
-  "_145657_",
-  "_145660_",
-  "_145663_",
-  "_145668_",
-  "_145669_",
-  "_145670_",
-  "_145677_",
-  "_145679_",
-  "_145682_",
-  "_145683_",
-  "_145686_",
-  "_145687_",
-  "_145883_",
-  "_145884_",
-  "_145889_",
-  "_145890_",
-  "_145957_",
-  "_145958_",
-  "_145959_",
-  "_148271_",
-  "_148722_",
-  "_148766_",
-  "_148767_",
-  "_148768_",
-  "_148769_",
-  "_148770_",
-  "_148771_",
-  "_148772_",
-  "_148773_",
-  "_148774_",
-  "_148775_",
-  "_148776_",
-  "_148777_",
-  "_148778_",
-  "_148779_",
-  "_148780_",
-  "_148781_",
-  "_148782_",
-  "_148783_",
-  "_148784_",
-  "_148785_",
-  "_148786_",
-  "_148787_",
-  "_148788_",
-  "_148789_",
-  "_148790_",
-  "_148791_",
-  "_148792_",
-  "_148793_",
-  "_148794_",
-  "_148795_",
-  "_148811_",
-  "_148838_",
-  "_148839_",
-  "_148840_",
-  "_148841_",
-  "_148882_",
-  "_148883_",
-  "_148884_",
-  "_148885_",
-  "_148886_",
-  "_148887_",
-  "_148888_",
-  "_148889_",
-  "_148890_",
-  "_148891_",
-  "_148892_",
-  "_148893_",
-  "_148894_",
-  "_148895_",
-  "_148896_",
-  "_148947_",
-  "_148948_",
-  "_148949_",
-  "_148951_",
-  "_148952_",
-  "_148953_",
-  "_151549_",
-  "_151550_",
-  "_151554_",
-  "rebuffer1042",
-  "rebuffer11778",
-  "rebuffer11795",
-  "rebuffer15788",
-  "rebuffer5385",
-  "rebuffer5386",
-  "rebuffer5387",
-  "rebuffer5392",
-  "rebuffer5399",
-  "rebuffer5401",
+  "_131823_",
+  "_133129_",
+  "_135147_",
+  "_135148_",
+  "_135253_",
+  "_149829_",
+  "_150532_",
+  "_152740_",
+  "_152741_",
+  "_152753_",
+  "_152865_",
+  "_163380_",
+  "_163381_",
+  "_164048_",
+  "_164318_",
+  "_164319_",
+  "_164343_",
+  "_170120_",
+  "_170121_",
+  "_170122_",
+  "_170376_",
+  "_170405_",
+  "_170406_",
+  "_170447_",
+  "_170448_",
+  "_171488_",
+  "_174564_",
+  "_174585_",
+  "_174586_",
+  "_174587_",
+  "_174588_",
+  "_174589_",
+  "_174590_",
+  "_174591_",
+  "_174592_",
+  "_174593_",
+  "_174594_",
+  "_174595_",
+  "_174596_",
+  "_174622_",
+  "_174625_",
+  "_174626_",
+  "_174627_",
+  "_174628_",
+  "_174629_",
+  "_174630_",
+  "_174631_",
+  "_174632_",
+  "_174633_",
+  "_174634_",
+  "_174635_",
+  "_174636_",
+  "_174637_",
+  "_174638_",
+  "_174639_",
+  "_174640_",
+  "_174641_",
+  "_174642_",
+  "_174654_",
+  "_174655_",
+  "_174656_",
+  "_174657_",
+  "_174659_",
+  "_174664_",
+  "_174665_",
+  "_174679_",
+  "_174680_",
+  "_174681_",
+  "_174682_",
+  "_174683_",
+  "_174749_",
+  "_174750_",
+  "_174751_",
+  "_174752_",
+  "_174759_",
+  "_174760_",
+  "_174761_",
+  "_174800_",
+  "_175079_",
+  "_175144_",
+  "_175145_",
+  "_175175_",
+  "_175176_",
+  "_175177_",
+  "_175178_",
+  "_175277_",
+  "_175278_",
+  "_175279_",
+  "_175280_",
+  "_175285_",
+  "_175286_",
+  "_175287_",
+  "_175288_",
+  "_175289_",
+  "_175290_",
+  "_175291_",
+  "_175292_",
+  "_175329_",
+  "_175330_",
+  "_175342_",
+  "_175412_",
+  "_175428_",
+  "_175429_",
+  "_175452_",
+  "_175453_",
+  "_177680_",
+  "_177681_",
+  "_177829_",
+  "_177830_",
+  "_177831_",
+  "_177832_",
+  "_177839_",
+  "_177840_",
+  "_177858_",
+  "_177859_",
+  "_177860_",
+  "_178242_",
+  "_178243_",
+  "_178244_",
+  "_178245_",
+  "rebuffer16179",
 ]
 
 # ECO SIZE
