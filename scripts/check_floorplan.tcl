@@ -50,9 +50,10 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE AND UTILIZATION
-# The die is the outline fixed at the RTL freeze, the synthesized area may not
-# fill more of its core than the starting utilization did then, and the placed
-# cells must still leave room for the clock tree and timing repair.
+# The die is the outline fixed at the RTL freeze. The synthesized area may not
+# fill more of its core than that of release 1.4 does, whose deeper merge
+# buffers raised it from the freeze's 54%, and the placed cells must still leave
+# room for the clock tree and timing repair.
 set problems {}
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
@@ -77,7 +78,8 @@ while {[gets $netlist line] >= 0} {
 }
 close $netlist
 set start_utilization [expr {$synth_area / $core_area}]
-if {$start_utilization > $core_utilization + 0.005} {
+set max_start_utilization 0.57          ;# release 1.4: 56.0%, and 56.5% at 1.2 GHz
+if {$start_utilization > $max_start_utilization} {
   lappend problems [format "synthesized area fills %.1f%% of the core" [expr {100.0 * $start_utilization}]]
 }
 set placed_area 0.0
