@@ -13,6 +13,40 @@ commit ``49f87cc`` (run record Narrow merge sums), unless a sentence names anoth
 flow's timer with propagated clocks and parasitics from the routes. "Sign-off" marks the sign-off
 command's runs on this layout.
 
+Release 1.4
+===========
+
+Release 1.4 lays out both grades again from repaired RTL and constraints (run record Chirp budget, core
+reset and handshake bounds). For the chip this changes the following.
+
+* The core reset. ``ego_tready`` and ``map_tvalid`` still fall with ``rst_n``, but the core registers
+  are reset at the third ``clk`` edge after ``rst_n`` falls, all at the same edge, and a table write that
+  the core has begun may complete (*Road-clutter engine interface*, section Core reset). The two
+  synchronizer flops are now scan flops.
+* The handshake bounds. The ``req`` and ``ack`` crossings are bounded to 500 ps (750 ps in the 1.2 GHz
+  grade's functional mode), and flat timing at the chip must keep them (section Clock crossings).
+* The merge buffers hold 28 entries a bank, so the chirp budget holds on the road grids of any sensor.
+  The block has 17,176 flops in the ECO layout, and more cells and power than before (table below).
+* Nothing at the boundary. Both grades take every pin from the abstract of release 1.3, and both LEFs
+  equal it byte for byte. The views, the scan chains (section Scan and test controls) and the parasitics
+  are new, and the chip must take them.
+
+The flow's and our figures of the new layouts (run record 11; the sign-off command's figures of release
+1.4 are not yet complete):
+
+==========================================  ======================  ======================
+figure                                      1.0 GHz, ECO layout     1.2 GHz grade
+==========================================  ======================  ======================
+setup at SS, hold at FF (ps, flow)          +71.2, +13.7            +33.1, +11.6
+``clk`` insertion at SS (ps, ours)          285.6                   282.3
+``hclk`` insertion at SS (ps, ours)         129.0                   135.1
+port registers to the mean, worst (ps)      12.1                    20.6
+idle power, bench spacing                   7.7%                    6.6%
+cells routed                                123,324                 136,256
+==========================================  ======================  ======================
+
+The sections below give the figures of earlier releases where they name them.
+
 Release 1.2
 ===========
 
@@ -275,16 +309,16 @@ Scan and test controls
 The 1.0 GHz ECO layout has 24 scan chains of 17,176 SDFH flops in all (release 1.4), stitched after
 placement and dealt again by clock leaf after the clock tree. The two reset synchronizer flops are
 scanned like the others. The SDFH output is QN, so a chain inverts at each stage, and a chain of odd
-length inverts its data. One load of 757 bits takes 3.8 us at 200 MHz.
+length inverts its data. One load of 758 bits takes 3.8 us at 200 MHz.
 
-================================================  ========  ==============================  =====================
-chains                                            clock     flops each                      ``scan_out`` inverted
-================================================  ========  ==============================  =====================
-0, 1, 3, 6, 7, 9, 10, 12, 13, 15, 16, 18, 19, 21  ``clk``   741                             yes
-2, 5, 8, 11, 14, 17, 20, 22                       ``clk``   742                             no
-4                                                 ``clk``   757, with the ECO's 16 flops    yes
-23                                                ``hclk``  109, the bridge's ``hclk`` end  yes
-================================================  ========  ==============================  =====================
+===================================================  ========  ==============================  =====================
+chains                                               clock     flops each                      ``scan_out`` inverted
+===================================================  ========  ==============================  =====================
+0, 1, 3, 4, 6, 7, 9, 10, 12, 13, 15, 16, 18, 19, 21  ``clk``   741                             yes
+2, 8, 11, 14, 17, 20, 22                             ``clk``   742                             no
+5                                                    ``clk``   758, with the ECO's 16 flops    no
+23                                                   ``hclk``  109, the bridge's ``hclk`` end  yes
+===================================================  ========  ==============================  =====================
 
 ``scan_en`` opens all clock gates and selects the scan inputs. ``scan_mode`` lets ``rst_n`` assert the
 core reset directly, while its release still passes the two synchronizer flops. The chip must hold both

@@ -934,7 +934,7 @@ planned size                        about 105,000 synthesized
 synthesized, release 1.1            87,638
 routed, release 1.1 (run 08)        100,980
 synthesized, release 1.4            104,652
-routed, release 1.4, 1.0 GHz        120,966 (ECO layout)
+routed, release 1.4, 1.0 GHz        123,324 (ECO layout)
 routed, release 1.4, 1.2 GHz        136,256
 ==================================  ============================
 

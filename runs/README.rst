@@ -24,6 +24,11 @@ run   commit    LANES / ENTRIES    stage reached       WNS (ps)    TNS (ns)  hol
 10a   7525243   3 / 22, 19-bit     1.2 GHz, routed     +29.0 (p)   0         +12.3 (FF)  90        0      107,214   not kept
 10b   11dddfc   3 / 22, 19-bit     1.2 GHz, routed     +43.8 (p)   0         +11.5 (FF)  73        0      103,436   15,644
 10r   a7bf747   3 / 22, 19-bit     release run, both   +53.2 (t)   0         +10.7 (FF)  73        0      103,436   15,644
+11a   8be36c0   3 / 28, 20-bit     routed, GDS         +39.1       0         +10.4 (FF)  115       0      120,521   18,098 (x)
+11b   783e184   3 / 28, 20-bit     routed, GDS         +62.9       0         +13.8 (FF)  59        0      122,492   18,339 (x)
+11c   783e184   3 / 28, 20-bit     ECO, routed, GDS    +71.2 (o)   0         +13.7 (FF)  1 (g)     0      123,324   18,419 (x)
+11g   783e184   3 / 28, 20-bit     1.2 GHz, routed     +33.1 (p)   0         +11.6 (FF)  102       0      136,256   19,629 (x)
+11r   7584f74   3 / 28, 20-bit     release run, part   n/a         n/a       n/a         n/a       n/a    n/a       n/a
 ====  ========  =================  ==================  ==========  ========  ==========  ========  =====  ========  ==========
 
 (o) the flow's timer on OpenROAD's extraction with sign-off's via resistances, which the ECO stage
@@ -38,7 +43,10 @@ ps of hold uncertainty, left for the clock-tree stage. (p) runs 10a and 10b are 
 at its period of 0.833 ns by the flow's timer on its own extraction. The area of run 10b is the sign-off
 command's cell area; run 10a's area was not kept. (t) run 10r is the release run of both hand-offs from
 an empty build folder, which rebuilt runs 09 and 10b: the sign-off command's figures of the grade at
-0.833 ns, with the 1.0 GHz ECO layout at +96.3 and +11.1 ps as in run 09r.
+0.833 ns, with the 1.0 GHz ECO layout at +96.3 and +11.1 ps as in run 09r. (x) the flow's cell area less the
+SRAMs' 11,236 um2. Run 11a is the first build of release 1.4 at 1.0 GHz,
+whose pin placer moved the abstract's pins; it was not kept. Runs 11b, 11c and 11g take every pin from
+release 1.3's abstract.
 
 Records:
 
@@ -62,10 +70,15 @@ Records:
 - ``10-speed-grade-1g2.rst``: release 1.3, the 1.2 GHz speed grade on the same outline and pins: the
   budget at 0.833 ns, the two trials, the fixed pins, the Vt mix, clock trees and hold, power, the
   1.0 GHz layouts rebuilt byte for byte, the sign-off runs and the release run of both hand-offs.
+- ``11-chirp-budget-reset-handshake.rst``: release 1.4, merge buffers of 28 entries for the road grids,
+  the core reset on clock edges, the handshake bounds, both grades laid out again on release 1.3's
+  abstract, the surviving mutants, the sign-off runs and the release run.
 
 Pictures up to run 06 are the stage pictures of ``make place`` and ``make route`` reduced with
 ImageMagick (``convert place.png -resize 640x -colors 16 PNG8:place-3.png``). ``route-7.png`` and
 ``route-8.png`` are ``build/route/modules.png`` of runs 07 and 08, written by
 ``scripts/module_picture.py``. ``eco-9.png`` is ``build/eco/route/eco.png`` of run 09, written by
 ``scripts/eco_picture.py``. ``route-10.png`` is ``build/1g2/route/modules.png`` of run 10b, written by
-``scripts/module_picture.py``.
+``scripts/module_picture.py``. ``route-11.png`` and ``route-11g.png`` are ``build/route/modules.png`` and
+``build/1g2/route/modules.png`` of runs 11b and 11g, and ``eco-11.png`` is ``build/eco/route/eco.png`` of
+run 11c.
