@@ -231,14 +231,16 @@ bench: $(GRADE_SOURCE_FILE)
 	signoff run signoff/$(CONFIGURATION).toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
 
 # The two layouts handed to the chip, the ECO layout at 1.0 GHz and the 1.2 GHz
-# grade, are judged side by side, each by its own configuration and with two
-# jobs: the two runs of layouts of about 100,000 cells peaked at 37.6 GB with
-# three jobs each, and these layouts have 120,000 and 136,000 cells. The
-# project's own checks of each routed layout and its hand-off views follow, and
-# every one runs even after a failure. SIGNOFF_FLAGS takes --release or
+# grade, are judged side by side, each by its own configuration and with five
+# jobs. Most of the work is gate-level simulation: every bench run on two
+# netlists from four starts, about eight hours of one core for each layout, and
+# each simulation needs little memory. With two jobs each the two runs had not
+# ended after four hours, and their memory peaked at 35.8 GB beside other work.
+# The project's own checks of each routed layout and its hand-off views follow,
+# and every one runs even after a failure. SIGNOFF_FLAGS takes --release or
 # --record. The base layout, which is the ECO's start and not a hand-off, has a
 # target of its own (signoff-base).
-SIGNOFF_JOBS ?= 2
+SIGNOFF_JOBS ?= 5
 SIGNOFF_FLAGS ?=
 # The constraint views take twelve single-threaded timer sessions of about a
 # quarter of an hour each, so they run side by side.
