@@ -375,7 +375,10 @@ therefore left as written. The test top does not try the supply pins on M7.
 
 A model arc more than 5 ps from flat timing fails the build. On run 08 the SS, TT and FF models differ
 from flat timing by at most 0.85, 0.50 and 0.48 ps, the largest at the latest ``map_tvalid`` output at
-SS (638.14 ps flat, 639.00 ps in the model).
+SS (638.14 ps flat, 639.00 ps in the model). Since release 1.4 ``ego_tready`` and ``map_tvalid`` also
+fall with ``rst_n`` through a gate, so each model holds a combinational arc from ``rst_n`` as well; the
+check compares its latest and earliest delay in the same way, and keeps that arc out of the output's
+clocked arc.
 
 The SRAM has only a typical Liberty view, so its typical delays with a 10% derate stand in at SS and FF
 (a read takes about 240 ps against 218 ps typical). Setup and hold on SRAM read data, address and write

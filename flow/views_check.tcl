@@ -14,6 +14,13 @@ set arcs {
   map_tdata  output clk  map_tdata[*]
   ahb_hrdata output hclk ahb_hrdata[*]
 }
+# ego_tready and map_tvalid fall with rst_n through a gate, so each also has a
+# combinational arc from rst_n. It is read as the delay from rst_n, with zero
+# port delays on clk, and kept out of the clocked arc of the output.
+set feedthroughs {
+  rst_n>ego_tready rst_n ego_tready
+  rst_n>map_tvalid rst_n map_tvalid
+}
 set output_load 5.0                     ;# fF, as the functional constraints put on every output
 set model_period 10000.0                ;# ps; arcs are read back from slack and period, so any period serves
 
@@ -69,12 +76,45 @@ foreach {name kind clock ports} $arcs {
     set_load $output_load [get_ports $ports]
   }
 }
+# The constraints' bound and hold exception on rst_n are taken off, so that
+# both sessions time its arcs alike.
+foreach {name from to} $feedthroughs {
+  unset_path_exceptions -from [get_ports $from]
+  set_input_delay 0 -clock clk [get_ports $from]
+  set_output_delay 0 -clock clk [get_ports $to]
+  set_load $output_load [get_ports $to]
+}
 
 # MEASUREMENT
 set data_inputs [lmap port [all_inputs -no_clocks] {get_full_name $port}]
 set outputs [lmap port [all_outputs] {get_full_name $port}]
 set results [open $::env(VIEW_ARCS) w]
 puts $results "# written by flow/views_check.tcl, $source timing at $corner"
+
+proc worst_path {name label selection side} {
+  set paths [find_timing_paths {*}$selection -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] != 1} {
+    error "$name $label: [llength $paths] paths found, not one"
+  }
+  return [lindex $paths 0]
+}
+
+set period [get_property [get_clocks clk] period]
+foreach {name from to} $feedthroughs {
+  foreach {label side} {latest max earliest min} {
+    set path [worst_path $name $label [list -from [get_ports $from] -to [get_ports $to]] $side]
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    if {$start ne $from || $end ne $to} {
+      error "$name $label: the path runs from $start to $end, not from $from to $to"
+    }
+    set slack [get_property $path slack]
+    set value [expr {$label eq "latest" ? $period - $slack : $slack}]
+    puts $results [format "%s %s %.3f %s %s" $name $label $value $start $end]
+  }
+  set_false_path -from [get_ports $from] -to [get_ports $to]
+}
+
 foreach {name kind clock ports} $arcs {
   set period [get_property [get_clocks $clock] period]
   if {$kind eq "input"} {
@@ -85,11 +125,7 @@ foreach {name kind clock ports} $arcs {
     set selection [list -to [get_ports $ports]]
   }
   foreach {label side} $sides {
-    set paths [find_timing_paths {*}$selection -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-    if {[llength $paths] != 1} {
-      error "$name $label: [llength $paths] paths found, not one"
-    }
-    set path [lindex $paths 0]
+    set path [worst_path $name $label $selection $side]
     set start [get_full_name [get_property $path startpoint]]
     set end [get_full_name [get_property $path endpoint]]
     if {$kind eq "input" && $end in $outputs} {
