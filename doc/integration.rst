@@ -31,19 +31,24 @@ reset and handshake bounds). For the chip this changes the following.
   equal it byte for byte. The views, the scan chains (section Scan and test controls) and the parasitics
   are new, and the chip must take them.
 
-The flow's and our figures of the new layouts (run record 11; the sign-off command's figures of release
-1.4 are not yet complete):
+The sign-off command's and our figures of the new layouts, from the release run of 1.4 (run record 11,
+run 11r; every sign-off check passed there but the record of figures):
 
 ==========================================  ======================  ======================
 figure                                      1.0 GHz, ECO layout     1.2 GHz grade
 ==========================================  ======================  ======================
-setup at SS, hold at FF (ps, flow)          +71.2, +13.7            +33.1, +11.6
+setup at SS, hold at FF (ps, sign-off)      +71.2, +13.7            +33.8, +10.0
 ``clk`` insertion at SS (ps, ours)          285.6                   282.3
 ``hclk`` insertion at SS (ps, ours)         129.0                   135.1
 port registers to the mean, worst (ps)      12.1                    20.6
+power in the workload window (sign-off)     48.75 mW                58.21 mW
+static IR drop (sign-off)                   0.46%                   0.36%
 idle power, bench spacing                   7.7%                    6.6%
 cells routed                                123,324                 136,256
 ==========================================  ======================  ======================
+
+The sign-off power counts the SRAMs twice, their Liberty power and the configured 3 mW each (3.6 mW at
+1.2 GHz); section Workload and power counts them once.
 
 The sections below give the figures of earlier releases where they name them.
 

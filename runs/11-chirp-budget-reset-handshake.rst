@@ -175,33 +175,108 @@ port registers to the mean     12.1 ps         20.6 ps
 Release run
 -----------
 
-``make signoff SIGNOFF_FLAGS=--release`` started at 07:17 from a clean clone of ``783e184`` with an empty
-build folder. During its build stage the ECO configuration's ``[frozen]`` exceptions were found to name
-the gates of release 1.1's base, so the clone was fast-forwarded to ``7584f74``, which changes only that
-file, before the sign-off stage read it. The builds took 31 minutes beside CI. The two sign-off runs
-started at 07:48 with two jobs each and were stopped at 11:50, unfinished, to end the session; used
-memory peaked at 35.8 GB. The checks that ended, in the order they ended::
+The first release run, from a clean clone of ``783e184`` on the previous working day, was stopped after
+four hours of its two sign-off runs, with two jobs each, with gate simulation, mutants, routing, clocks
+and DRC unfinished; every check that had ended passed. Commit ``f34e5c2`` gives each sign-off run five
+jobs.
 
-    1.0 GHz ECO: lock, design, size, structure, crossings, lvs, frozen (placement 121 and clock tree 17
-    changes excepted), grid, placement, rtl, power, electrical, parasitics, slack (36 of 36), corners,
-    coverage, ir, bench (12 of 12), equiv: all PASS
-    1.2 GHz grade: lock, design, size, structure, placement, equiv, lvs, grid, crossings, coverage,
-    bench (12 of 12), power, electrical, parasitics, slack (36 of 36), corners, macros, ir: all PASS
+The second release run started at 12:43 from a clean clone of ``f34e5c2`` with an empty build folder.
+Its builds ran side by side, ``make final eco`` and ``make GRADE=1g2 final`` (19 and 6 minutes at eight
+threads), and ``make signoff SIGNOFF_FLAGS=--release`` then found them current and started both sign-off
+runs at 13:02. They ended after 12,163 s (3 h 23 min). Used memory peaked at 46.5 GB with 6.6 GB more
+in a swap file made for the run, at 13:18, while both runs timed every corner.
 
-Gate simulation, routing, clocks, DRC, mutants and the goals of both, and rtl of the grade, had not
-ended. The gate-level workload runs took 15 to 30 minutes each, because the workload run now loads a
-second table. In the slack check's report of the ECO layout a path into the ``req`` or ``ack``
-synchronizer meets its 500 ps bound with +352 ps at SS.
+The views of both layouts, made early from the sign-off runs' parasitics and timing while those runs
+went on, stopped on the ECO layout: ``map_tvalid`` now falls with ``rst_n`` through a gate, so its flat
+timing had two worst paths and the arcs script refused it. Commit ``75800b8`` reads the arcs from
+``rst_n`` to ``ego_tready`` and ``map_tvalid`` on their own and keeps them out of the clocked output arc.
+The clone was fast-forwarded to it during the sign-off runs, which read no file that it changes, so the
+project checks after them ran with it. ``make GRADE=1g2 equiv equiv-route`` and the ECO's routed
+equivalence were also run in the clone ahead of ``make signoff``, which then found them current.
 
-CI on ``783e184`` (a clean clone, empty HOME, beside the release run) passed 11 of 13 steps in 41
-minutes. The floorplan check of both grades failed on its old bound of the synthesized area; commit
-``d32d02c`` moves the bound to 57%, and ``make check grade-check`` then passed in a clean clone of it
-with an empty HOME.
+Every check of both sign-off runs passed but one, ``record``, which compares the run's main figures with
+``runs/signoff.csv``. The file still held the figures of releases 1.2 and 1.3 (synthesis 86,478 cells,
+setup +96.3 ps and 47.29 mW on the ECO layout), and it had no row for the new figure
+``bench_side_chirp_cycles``, so both verdicts are ``SIGNOFF FAIL``::
+
+    PASS  mutants      2 of 2 items passed, 12127 s
+    PASS  goals        9 of 9 items passed, 0 s
+    FAIL  record       13 of 23 items passed, 0 s
+    SIGNOFF FAIL clutter_engine_eco1 (not signed off): 29 passed; failed: record; not applicable: antenna,
+    rebuilt, levels, faults
+    FAIL  record       13 of 23 items passed, 0 s
+    SIGNOFF FAIL clutter_engine_1g2 (not signed off): 28 passed; failed: record; not applicable: frozen,
+    antenna, rebuilt, levels, faults
+
+The sign-off command's figures of the two layouts:
+
+==============================================  ==========================  ==========================
+figure                                          1.0 GHz ECO layout          1.2 GHz grade
+==============================================  ==========================  ==========================
+setup, func, SS / TT / FF (ps)                  +71.2 / +268.7 / +328.7     +33.8 / +141.6 / +190.7
+hold, func, SS / TT / FF (ps)                   +18.5 / +19.2 / +13.7       +24.7 / +22.1 / +10.0
+worst shift-mode path at SS                     ``ack`` crossing, +352.4    ``ack`` crossing, +383.9
+                                                against its 500 ps bound    against its 500 ps bound
+clock insertion, skew, slew (``clk``)           286 ps, 28 ps, 39.0 ps      283 ps, 29.7 ps, 43.6 ps
+port registers' skew to the mean, SS            9.5 ps of 50                16.6 ps of 41.7
+synthesized cells, registers                    105,992, 17,176             107,351, 17,176
+placed cells, cell area, utilisation            123,324, 18,419 um2, 63.0%  136,256, 19,629 um2, 65.6%
+wire length, vias                               1,154,586 um, 1,490,879     1,158,254 um, 1,563,442
+router violations; DRC on 105 of 522 windows    0; 0                        0; 0
+power, workload window (SRAMs twice)            48.75 mW                    58.21 mW
+static IR drop                                  0.46% (bound 1.0%)          0.36% (bound 0.6%)
+ECO changes (bounds)                            953 added (1,100), 121      n/a
+                                                removed (150), 0 moved,
+                                                1,960 nets rerouted
+                                                (2,500)
+bench: chirp cycles (side-looking grid)         2,591                       2,591
+coverage, lines / branches                      99.4% / 99.3%               98.8% / 98.6%
+mutants, all / control                          29 of 30 / 18 of 20         29 of 30 / 18 of 20
+gate simulation, 8 runs on 2 netlists           16 of 16, from 4 starts     16 of 16, from 4 starts
+rtl: compare points resting on random cycles    28 of 52,935                29 of 52,935
+==============================================  ==========================  ==========================
+
+``make drc-windows`` counted 105 of the 522 windows of a 29 by 18 grid on each layout, and 29 of the 120
+windows that hold a cell added by the ECO (953 cells); its test refused a wrong grid and a run with no
+window. The project checks of both layouts then ran (section Own checks after the release run).
+
+After the run, ``signoff run CONFIG --record --only
+bench,size,placement,slack,exceptions,constrained,power,routing`` was started on each hand-off in the
+same clone, to renew the recorded figures from the same layouts. It had not ended when this record was
+committed (its timing audits and the gate-level activity run of the power check take about an hour
+each), so ``runs/signoff.csv`` is unchanged. The figures must be recorded, and a whole release run made
+after that, for ``SIGNOFF PASS``.
+
+Own checks after the release run
+--------------------------------
+
+``make eco-checks`` in the release run, on the rebuilt ECO layout, passed every step: the routed
+equivalence, scan shift through 24 chains (17,176 flops, 109 to 758 long) and its cut chain caught, the
+four-state reset run and its planted fault, the bench cases, the ``length_max`` probe and its faulty
+design, the figures (idle power 7.7%, 99.8% of flops gated, no SLVT cell, ``clk`` insertion 285.6 ps at
+SS, port registers 12.1 ps from the mean) with each planted fault caught, the power groups (the
+standard cells 10.90 mW in our run against 11.04 mW in sign-off's, which matches its 48.746 mW total),
+the views, the SPEF comparison and the abstract's pins (479 pins, 0 differences, and a buried pin
+caught). The models' arcs differ from flat timing by 0.94 ps at most (bound 5 ps); the arcs from
+``rst_n`` by 0.43 ps. Every constraint view gives sign-off's slacks within 0.001 ps.
+
+``make GRADE=1g2 grade-checks`` passed every step on the grade: equivalence of the placed and routed
+netlists, scan shift through 24 chains (109 to 743 long) with its cut chain caught, the reset run and its
+fault, the figures (idle power 6.6%, 7.8% over the rig's chirp, 99.8% gated, no SLVT cell, ``clk``
+insertion 282.3 ps at SS, port registers 20.6 ps from the mean) with each planted fault caught, the power
+groups (standard cells 13.15 mW against sign-off's 13.17 mW, matching its 58.206 mW total), the views
+(arcs within 0.86 ps, constraint views within 0.001 ps), the SPEF comparison, the ``length_max`` probe
+and the abstract's pins (0 differences from the 1.0 GHz abstract).
+
+``make signoff`` ended after 17,853 s from the start of its sign-off runs, with status 2 from the two
+``SIGNOFF FAIL`` verdicts alone; every project check after them passed.
 
 What failed or went unchecked
 -----------------------------
 
-- No whole sign-off run of release 1.4's layouts ended, so neither hand-off is signed off at 1.4.
-- The views, their comparisons, the DRC-window count and DRC itself were not run on the new layouts.
+- Neither hand-off is signed off at 1.4: the release run's ``record`` check failed on both, since
+  ``runs/signoff.csv`` held earlier releases' figures. The figures were not
+  recorded again (section Release run).
+- The base layout's recorded figures (``clutter_engine``) are still release 1.3's.
 - Three drawn mutants survive (section Mutants).
 - The road grids are a sample; the hill climb's 3,511-cycle grid is not committed.

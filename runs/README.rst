@@ -28,7 +28,7 @@ run   commit    LANES / ENTRIES    stage reached       WNS (ps)    TNS (ns)  hol
 11b   783e184   3 / 28, 20-bit     routed, GDS         +62.9       0         +13.8 (FF)  59        0      122,492   18,339 (x)
 11c   783e184   3 / 28, 20-bit     ECO, routed, GDS    +71.2 (o)   0         +13.7 (FF)  1 (g)     0      123,324   18,419 (x)
 11g   783e184   3 / 28, 20-bit     1.2 GHz, routed     +33.1 (p)   0         +11.6 (FF)  102       0      136,256   19,629 (x)
-11r   7584f74   3 / 28, 20-bit     release run, part   n/a         n/a       n/a         n/a       n/a    n/a       n/a
+11r   f34e5c2   3 / 28, 20-bit     release run, both   +71.2 (r)   0         +13.7 (FF)  1 (g)     0      123,324   18,419
 ====  ========  =================  ==================  ==========  ========  ==========  ========  =====  ========  ==========
 
 (o) the flow's timer on OpenROAD's extraction with sign-off's via resistances, which the ECO stage
@@ -46,7 +46,10 @@ an empty build folder, which rebuilt runs 09 and 10b: the sign-off command's fig
 0.833 ns, with the 1.0 GHz ECO layout at +96.3 and +11.1 ps as in run 09r. (x) the flow's cell area less the
 SRAMs' 11,236 um2. Run 11a is the first build of release 1.4 at 1.0 GHz,
 whose pin placer moved the abstract's pins; it was not kept. Runs 11b, 11c and 11g take every pin from
-release 1.3's abstract.
+release 1.3's abstract. (r) run 11r is the release run of both hand-offs from an empty build folder,
+which rebuilt runs 11c and 11g: the sign-off command's figures of the ECO layout, with the grade at
++33.8 ps and +10.0 ps at 0.833 ns. Every check passed but the record of figures, so neither is signed
+off.
 
 Records:
 
