@@ -241,7 +241,8 @@ scan chain 23        ``scan_in[23]``, ``scan_out[23]``               ``hclk``  1
 The minimum delays are 0 throughout, so an input must not change before the edge, and hold at the chip's
 capturing register rests on the chip's path. The budgets assume a ``BUFx4_ASAP7_75t_L`` driving each
 input and 5 fF on each output. ``rst_n`` is not timed as data. Its path from the pin is bounded to 1 ns
-and has no hold check, because only its release is synchronized.
+and has no hold check, because the two synchronizer flops sample both of its edges like any asynchronous
+level.
 
 Timing margins
 ==============
@@ -277,11 +278,12 @@ A reset of one domain alone leaves the other running (*Road-clutter engine speci
 =============  =====================================================================================
 reset          behaviour
 =============  =====================================================================================
-``rst_n``      Asserted at any time and released through two ``clk`` flops. ``ego_tready`` and
-               ``map_tvalid`` fall at once and the core registers reset at the next ``clk`` edge, so
-               ``clk`` must run while ``rst_n`` is low. After the release the map is cleared for 256
-               cycles, and AHB accesses end in ERROR until the bridge's link is up, within 12 ``hclk``
-               cycles.
+``rst_n``      Asserted at any time for at least three ``clk`` cycles, and synchronized in both
+               directions by two ``clk`` flops. ``ego_tready`` and ``map_tvalid`` fall at once, and the
+               core registers reset at the third ``clk`` edge after the fall (the fourth if it falls
+               within the setup window of an edge), all at the same edge, so ``clk`` must run while
+               ``rst_n`` is low. After the release the map is cleared for 256 cycles, and AHB
+               accesses end in ERROR until the bridge's link is up, within 12 ``hclk`` cycles.
 ``hresetn``    Synchronous to ``hclk``, low for at least two ``hclk`` edges and released on an ``hclk``
                edge. While it is low ``ahb_hreadyout`` is high and no address phase is taken. The core
                and the streams go on.

@@ -51,7 +51,8 @@ registered at the port and outputs come from registers, except where the descrip
      -
      - north
      - Core reset, active low. ``ego_tready`` and ``map_tvalid`` fall with it at once. Assertion and
-       release are synchronized to ``clk`` by two flops.
+       release are synchronized to ``clk`` by two flops. ``rst_n`` must stay low for at least three
+       ``clk`` cycles.
    * - ``hresetn``
      - in
      - 1
@@ -192,10 +193,10 @@ The two resets act on their own domains only. A reset of one domain leaves the o
 Core reset (``rst_n``)
 ----------------------
 
-When ``rst_n`` falls, ``ego_tready`` and ``map_tvalid`` go low without waiting for a clock edge. Two
-``clk`` flops synchronize the reset, so every core register is reset at the third ``clk`` edge after
-``rst_n`` falls, or at the fourth if it falls within the setup window of an edge, and all of them at the
-same edge. The core runs on until then, so a table write that it has begun may complete. A chirp in
+``rst_n`` must stay low for at least three ``clk`` cycles. When ``rst_n`` falls, ``ego_tready`` and
+``map_tvalid`` go low without waiting for a clock edge. Two ``clk`` flops synchronize the reset, so every
+core register is reset at the third ``clk`` edge after ``rst_n`` falls, or at the fourth if it falls
+within the setup window of an edge, and all of them at the same edge. The core runs on until then, so a table write that it has begun may complete. A chirp in
 progress is abandoned, and a map stream that was cut short ends without ``map_tlast``. The patch tables
 keep their contents, and no table word changes other than that of a write in progress. All registers
 return to their reset values, and the sequencer clears the accumulators in its CLEAR state after the
@@ -339,7 +340,8 @@ after the write has taken effect in the core, and any access can end in ERROR.
    * - ``ahb_hsize`` other than 2 (word), or ``ahb_haddr[1:0]`` not zero
      - ERROR after one wait state. Nothing is done.
    * - A transfer while the link to the core is down (core in reset, or the link not yet back up)
-     - ERROR after one wait state. Nothing is done.
+     - ERROR after one wait state, or two for the address phase at the first ``hclk`` edge after
+       ``hresetn`` rises. Nothing is done.
    * - An address from 0x802C to 0xFFFF (0x8028 to 0xFFFF before release 1.2)
      - ERROR after the core has decoded it. Nothing is done.
    * - Accumulator window while the sequencer is not IDLE at the start of the access

@@ -640,8 +640,8 @@ does.
 the output register when that is free or taken, and otherwise into the empty skid register, so
 ``map_tready`` reaches only the output register's load select and the valid flags. A read is issued only when these can hold the beats already stored, the
 beats of the reads still in the two-cycle read latency and the new one, so a low ``map_tready`` loses no
-beat. ``map_tvalid`` is the output register's valid ANDed with the inverse of ``core_reset``, so it is low
-while the core is in reset.
+beat. ``map_tvalid`` is the output register's valid ANDed with ``rst_n`` and with the inverse of
+``core_reset``, so it falls with ``rst_n`` and is low while the core is in reset.
 
 
 Clocks, resets and crossings
@@ -734,8 +734,8 @@ would then execute the held command a second time. We avoid this with a link han
    low together through its synchronizers. Until then it takes no request.
 4. The ``hclk`` end sees ``link_down`` low and drops ``link_clear``. The link is up.
 
-The outcome does not depend on the width of ``rst_n``. Even a pulse too short for the ``hclk`` end to see
-directly leaves ``link_down`` set until the ``hclk`` end has answered it, and by then ``req`` is low and the
+``rst_n`` must stay low for at least three ``clk`` cycles. The outcome does not depend on the width of
+``rst_n`` from that least width up. Even a pulse too short for the ``hclk`` end to see directly leaves ``link_down`` set until the ``hclk`` end has answered it, and by then ``req`` is low and the
 old command has been answered with ERROR. The link is up within 12 ``hclk`` cycles after the core leaves
 reset.
 
@@ -844,7 +844,7 @@ chain file written after the clock tree.
   621 flops and one ``hclk`` chain of 109 flops, which runs from ``scan_in[23]`` to ``scan_out[23]``. One
   load shifts in 3.1 us at 200 MHz. Release 1.0 had 16,598 scan flops in chains of 716 or 717. The ECO
   of release 1.2 adds its 16 flops to chain 4, which then holds 637 flops, so a load shifts in 3.2 us.
-* The two ``reset_sync`` flops have an asynchronous set and are not scanned.
+* The two ``reset_sync`` flops are plain scan flops, scanned like the others.
 * The SDFH output is QN, so a chain inverts at every stage.
 * ``scan_en`` opens all clock gates. In scan mode ``rst_n`` asserts ``core_reset`` directly (see Resets).
 
@@ -1251,7 +1251,8 @@ What changes
 item                                        1.0 GHz grade             1.2 GHz grade
 ==========================================  ========================  ========================
 ``clk`` in ``func``                         1.000 ns                  0.833 ns
-reset and crossing bounds                   1,000 ps                  833 ps
+``rst_n`` and other crossing bounds         1,000 ps                  833 ps
+``req`` and ``ack`` crossing bounds         500 ps                    750 ps
 core scan ports in ``func`` (40%)           400 ps                    333.2 ps
 SRAM power at full rate                     3.0 mW                    3.6 mW
 block's share of the 3% IR drop             1.0%                      0.6% (see Power and IR drop)
