@@ -424,8 +424,11 @@ ECO_SCRIPTS := flow/common.tcl flow/settings.tcl flow/corners.tcl flow/eco.tcl f
 
 .PHONY: eco eco-source eco-bench
 
+# The copy is taken from rtl/ and tb/ whatever the caller's design file, so the
+# checksum lists the base's files: the ECO's own checks, which read the copy,
+# then leave it as it is.
 $(ECO_SOURCE)/inputs.sha256: FORCE
-	$(call checksums,,$(ECO_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh tb/models/*.sv))
+	$(call checksums,,$(ECO_PATCHES) design.json $(BASE_RTL_FILES) $(wildcard tb/*.sv tb/*.svh tb/models/*.sv))
 
 $(ECO_SOURCE)/design.json: $(ECO_SOURCE)/inputs.sha256
 	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/design.json
