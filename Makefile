@@ -235,10 +235,11 @@ bench: $(GRADE_SOURCE_FILE)
 # jobs. Most of the work is gate-level simulation: every bench run on two
 # netlists from four starts, about eight hours of one core for each layout, and
 # each simulation needs little memory. With five jobs each the two runs of
-# release 1.4 took 3 h 23 min, and their memory peaked at 46.5 GB with 6.6 GB
-# more in swap, early on, while both timed every corner; a machine of 47 GB
-# needs a swap file of 8 GB or more for them, or fewer jobs. With two jobs each
-# the two runs had not ended after four hours.
+# release 1.4 took 1 h 51 min (3 h 23 min in a run that went further into
+# swap). Their memory peaks early, while both time every corner: 46.5 GB with
+# 6.6 GB more in swap alone, 48.2 GB with 17.7 GB in swap with the project's
+# checks beside them. A machine of 47 GB needs a swap file of 24 GB for them,
+# or fewer jobs. With two jobs each the two runs had not ended after four hours.
 # The project's own checks of each routed layout and its hand-off views follow,
 # and every one runs even after a failure. SIGNOFF_FLAGS takes --release or
 # --record. The base layout, which is the ECO's start and not a hand-off, has a

@@ -32,7 +32,7 @@ reset and handshake bounds). For the chip this changes the following.
   are new, and the chip must take them.
 
 The sign-off command's and our figures of the new layouts, from the release run of 1.4 (run record 11,
-run 11r; every sign-off check passed there but the record of figures):
+run 11s, in which both hand-offs were signed off):
 
 ==========================================  ======================  ======================
 figure                                      1.0 GHz, ECO layout     1.2 GHz grade

@@ -271,12 +271,74 @@ and the abstract's pins (0 differences from the 1.0 GHz abstract).
 ``make signoff`` ended after 17,853 s from the start of its sign-off runs, with status 2 from the two
 ``SIGNOFF FAIL`` verdicts alone; every project check after them passed.
 
+Recorded figures and the second release run
+-------------------------------------------
+
+The machine was new at the next session, with no build folder. A clean clone of ``5127343`` (the
+commit after ``ffe1e1f`` that brings the documents up to date) built the layouts from an empty build
+folder, ``make final eco`` and ``make GRADE=1g2 final`` side by side at eight threads, in 14 and 6
+minutes, and ``make signoff SIGNOFF_FLAGS=--release`` started on them. On the same layouts, two more
+clones with the same build folder ran ``signoff run CONFIG --record --only
+bench,size,placement,slack,exceptions,constrained,power,routing -j 2``, one for each hand-off, each into a
+folder of its own. Both ended in about two hours and wrote 22 figures each (``SIGNOFF PARTIAL``, every
+check that ran passed). Commit ``b46f477`` joins the grade's rows of one file to the ECO layout's rows
+of the other; the base layout's rows are unchanged. The figures equal those of run 11r.
+
+That release run's sign-off stage ended after 7,128 s, with the same figures as run 11r and the same two
+verdicts, since ``runs/signoff.csv`` was still the old file: every check passed but ``record``. Its
+mutant check took 7,098 s, against 12,127 s in run 11r, whose runs went into swap. Its project checks
+were stopped, since its verdicts could not change.
+
+The release run that counts started at 00:48 from a second clean clone, with a build folder of its own,
+empty at the start. The clone was made at ``5127343`` and its layouts built there (15 minutes side by
+side); it was then fast-forwarded to ``b46f477``, which changes only ``runs/signoff.csv``, a file that no
+build step reads, and ``make signoff SIGNOFF_FLAGS=--release`` found the layouts current. While its
+sign-off runs went on, ``make -k eco-checks`` and ``make -k GRADE=1g2 grade-checks`` ran in the same
+clone ahead of it, so that the project checks after the sign-off runs found most of their results
+current. One step of them, the ECO's power groups, made the ECO's source copy in ``build/eco/src``
+again (the same files), six minutes into the sign-off runs; see What failed. The ECO's views, whose
+comparison needs the sign-off timing, were made again once that timing was written.
+
+Both sign-off runs ended after 6,650 s, and both hand-offs are signed off at the release bars::
+
+    PASS  mutants      2 of 2 items passed, 6630 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS clutter_engine_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  mutants      2 of 2 items passed, 6413 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS clutter_engine_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equals run 11r's: setup +71.2 ps at SS and hold +13.7 ps at FF on the ECO layout, +33.8 and
++10.0 ps on the grade, 48.75 and 58.21 mW, 105,992 and 107,351 synthesized cells, 2,591 cycles in the
+longest chirp, coverage, gate simulation 16 of 16 and the same three surviving mutants (15, 92 and 97).
+``make drc-windows`` counted 105 of 522 windows on each layout and 29 of the 120 that hold an ECO cell,
+and its test refused a wrong grid and a run with no window.
+
+``make signoff`` then ran the project checks of both layouts, and all 28 steps passed. On the ECO
+layout: the routed equivalence, scan shift through 24 chains and its cut chain caught, the four-state
+reset run and its planted fault, the bench cases, the ``length_max`` probe and its faulty design, the
+figures (idle power 7.7%, 99.8% of flops gated, no SLVT cell, ``clk`` insertion 285.6 ps at SS, port
+registers 12.1 ps from the mean) with each planted fault caught, the power groups, the views (arcs within
+0.94 ps, the arcs from ``rst_n`` within 0.43 ps, constraint views within 0.001 ps), the SPEF comparison
+and the abstract's pins. On the grade: the equivalence of the placed and routed netlists, scan shift,
+the reset run, the figures (idle power 6.6%, 7.8% over the rig's chirp, ``clk`` insertion 282.3 ps, port
+registers 20.6 ps from the mean), the power groups, the views (arcs within 0.86 ps), the SPEF comparison,
+the probe and the pins. The steps whose results were current from the runs ahead of it took one or two
+seconds; the planted-fault tests of the figures, which always run, took 339 and 349 s. ``make signoff``
+ended after 7,479 s from the start of its sign-off runs, with status 0.
+
 What failed or went unchecked
 -----------------------------
 
-- Neither hand-off is signed off at 1.4: the release run's ``record`` check failed on both, since
-  ``runs/signoff.csv`` held earlier releases' figures. The figures were not
-  recorded again (section Release run).
+- Run 11r's ``record`` check failed on both hand-offs, since ``runs/signoff.csv`` held earlier releases'
+  figures; the figures were recorded, and the second release run passed (section Recorded figures and
+  the second release run).
+- In that run, the ECO's own checks, started ahead of ``make signoff`` in its clone, made
+  ``build/eco/src`` again six minutes into the sign-off runs, with the same content: the copy's checksum
+  listed different file names when an own check set the design file. The ECO's sign-off run reads that
+  folder; every one of its checks passed. Commit ``da7dd7b`` makes the checksum the same in both cases.
 - The base layout's recorded figures (``clutter_engine``) are still release 1.3's.
 - Three drawn mutants survive (section Mutants).
 - The road grids are a sample; the hill climb's 3,511-cycle grid is not committed.

@@ -29,6 +29,7 @@ run   commit    LANES / ENTRIES    stage reached       WNS (ps)    TNS (ns)  hol
 11c   783e184   3 / 28, 20-bit     ECO, routed, GDS    +71.2 (o)   0         +13.7 (FF)  1 (g)     0      123,324   18,419 (x)
 11g   783e184   3 / 28, 20-bit     1.2 GHz, routed     +33.1 (p)   0         +11.6 (FF)  102       0      136,256   19,629 (x)
 11r   f34e5c2   3 / 28, 20-bit     release run, both   +71.2 (r)   0         +13.7 (FF)  1 (g)     0      123,324   18,419
+11s   b46f477   3 / 28, 20-bit     release run, both   +71.2 (r)   0         +13.7 (FF)  1 (g)     0      123,324   18,419
 ====  ========  =================  ==================  ==========  ========  ==========  ========  =====  ========  ==========
 
 (o) the flow's timer on OpenROAD's extraction with sign-off's via resistances, which the ECO stage
@@ -48,8 +49,9 @@ SRAMs' 11,236 um2. Run 11a is the first build of release 1.4 at 1.0 GHz,
 whose pin placer moved the abstract's pins; it was not kept. Runs 11b, 11c and 11g take every pin from
 release 1.3's abstract. (r) run 11r is the release run of both hand-offs from an empty build folder,
 which rebuilt runs 11c and 11g: the sign-off command's figures of the ECO layout, with the grade at
-+33.8 ps and +10.0 ps at 0.833 ns. Every check passed but the record of figures, so neither is signed
-off.
++33.8 ps and +10.0 ps at 0.833 ns. Every check passed but the record of figures, so neither was signed
+off. Run 11s is the release run after the figures were recorded, again from an empty build folder, with
+the same figures: ``SIGNOFF PASS`` for both hand-offs.
 
 Records:
 
@@ -75,7 +77,7 @@ Records:
   1.0 GHz layouts rebuilt byte for byte, the sign-off runs and the release run of both hand-offs.
 - ``11-chirp-budget-reset-handshake.rst``: release 1.4, merge buffers of 28 entries for the road grids,
   the core reset on clock edges, the handshake bounds, both grades laid out again on release 1.3's
-  abstract, the surviving mutants, the sign-off runs and the release run.
+  abstract, the surviving mutants, the sign-off runs, the release runs and the recorded figures.
 
 Pictures up to run 06 are the stage pictures of ``make place`` and ``make route`` reduced with
 ImageMagick (``convert place.png -resize 640x -colors 16 PNG8:place-3.png``). ``route-7.png`` and
